@@ -31,6 +31,7 @@
       "+test=init",
       "+test=reset",
       "+test=mbist",
+      "+test=test_mode",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

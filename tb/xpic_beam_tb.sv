@@ -1108,6 +1108,46 @@ module xpic_beam_tb;
     run_plan(256 * 3, 0, 0, DATA_CM);
   endtask
 
+  // With test_mode high every clock gate is open and the pipeline and
+  // write-back registers load in every cycle. Outputs and counts must still
+  // follow the model through gaps, repeats, an initialization and updates
+  // switched off.
+  task automatic test_test_mode();
+    watchdog_limit = 20000;
+    source.push_config(256, 3, 4, 8192, 1'b1);
+    source.amplitude_h = 80.0;
+    source.amplitude_v = 70.0;
+    source.new_leakage(0.3);
+    source.make_plan(48, 1'b1);
+    run_plan(48 * 10, 0, 0, DATA_CM);
+
+    // traffic with every clock gate open
+    source.push_idle(QUIET_CYCLES + 2);
+    source.push_control(ITEM_TEST_MODE, 1'b1, 0.0);
+    source.push_idle(2);
+    run_plan(2000, 25, 8, DATA_CM);
+
+    // initialization request in traffic
+    source.push_plan(1, 0, 0, DATA_CM);
+    source.items[$].init_pulse = 1'b1;
+    source.push_plan(READY_LIMIT + 8, 20, 0, DATA_CM);
+    run_plan(1000, 25, 8, DATA_UNIFORM);
+
+    // updates off, then on again
+    source.push_idle(QUIET_CYCLES);
+    source.push_config(256, 3, 4, 8192, 1'b0);
+    run_plan(500, 25, 8, DATA_CM);
+    source.push_idle(QUIET_CYCLES);
+    source.push_config(256, 3, 4, 8192, 1'b1);
+    run_plan(1000, 25, 8, DATA_CM);
+
+    // back to functional mode, where the taps left by test_mode are read
+    source.push_idle(QUIET_CYCLES + 2);
+    source.push_control(ITEM_TEST_MODE, 1'b0, 0.0);
+    source.push_idle(2);
+    run_plan(48 * 6, 0, 0, DATA_CM);
+  endtask
+
   task automatic test_random();
     int choice;
     watchdog_limit = 150000;
@@ -1224,6 +1264,7 @@ module xpic_beam_tb;
       "reset":    test_reset();
       "mbist":    test_mbist();
       "random":   test_random();
+      "test_mode": test_test_mode();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     end_of_run();
