@@ -2,7 +2,7 @@ include tools/tools.mk
 
 BUILD := build
 LEVELS := xpic_beam xpic_top
-STAGES := synth floorplan place cts route final
+STAGES := synth floorplan place cts route eco final
 
 .PHONY: all bench sim early equiv equiv-final signoff clean FORCE $(STAGES) \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) bench sim early equiv equiv-final signoff,$(level)-$(stage)))
@@ -30,7 +30,12 @@ $(foreach level,$(LEVELS),$(eval $(level)_bench_top := $(call design_value,$(lev
 $(foreach level,$(LEVELS),$(eval $(level)_bench_files := $(call design_value,$(level),design["bench"]["files"])))
 $(foreach level,$(LEVELS),$(eval $(level)_sdc := $(wildcard constraints/$(level)_*.sdc)))
 
-FLOW_COMMON := $(wildcard flow/common/*.tcl flow/common/*.py flow/*/stage.tcl tools/layout_settings.tcl)
+# The ECO procedures and the extraction session serve only the last stages.
+FLOW_LATE := flow/common/eco.tcl flow/common/extract.tcl
+FLOW_COMMON := $(filter-out $(FLOW_LATE),$(wildcard flow/common/*.tcl flow/common/*.py flow/*/stage.tcl \
+	tools/layout_settings.tcl tools/layout_commands.tcl))
+$(foreach level,$(LEVELS),$(eval $(level)_eco_inputs += $(FLOW_LATE)))
+$(foreach level,$(LEVELS),$(eval $(level)_final_inputs += flow/common/extract.tcl))
 
 # The top places the partition by its abstract.
 xpic_top_floorplan_after := $(BUILD)/xpic_beam/3_place.odb
@@ -74,7 +79,8 @@ $(eval $(call layout_rules,2,floorplan,1_synth.v))
 $(eval $(call layout_rules,3,place,2_floorplan.odb))
 $(eval $(call layout_rules,4,cts,3_place.odb))
 $(eval $(call layout_rules,5,route,4_cts.odb))
-$(eval $(call layout_rules,6,final,5_route.odb))
+$(eval $(call layout_rules,5_2,eco,5_route.odb))
+$(eval $(call layout_rules,6,final,5_2_eco.odb))
 
 # STAGE TARGETS
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/1_synth.v))
@@ -82,6 +88,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorpl
 $(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/3_place.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-cts: $(BUILD)/$(level)/4_cts.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-route: $(BUILD)/$(level)/5_route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-eco: $(BUILD)/$(level)/5_2_eco.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-final: $(BUILD)/$(level)/6_final.odb))
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(level)-$(stage))))
 
@@ -157,14 +164,37 @@ $(LEVELS:%=%-signoff): %-signoff: $(BUILD)/%/6_final.odb
 
 xpic_top-signoff: xpic_beam-signoff
 
+# CHECKS ACROSS BOTH LEVELS
+# Flat timing and insertion delay read both levels' final netlists and
+# parasitics. The two-level drop adds the top's strap drop to each
+# partition's own drop, fed as in its R0 and its MY placement, and current
+# density is read on each level's IR run.
+.PHONY: flat power
+flat: $(BUILD)/xpic_top/6_final.odb
+	@mkdir -p "$$(readlink -m $(BUILD)/flat)"
+	THREADS=$(THREADS) openroad -no_splash -exit checks/flat_timing.tcl > $(BUILD)/flat/flat_timing.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|FIGURE|NOTE)" $(BUILD)/flat/flat_timing.log; exit $$status
+	THREADS=$(THREADS) openroad -no_splash -exit checks/insertion_delay.tcl > $(BUILD)/flat/insertion_delay.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|FIGURE|NOTE)" $(BUILD)/flat/insertion_delay.log; exit $$status
+
+power: $(BUILD)/xpic_top/6_final.odb
+	python3 checks/ir_sources.py $(BUILD)/xpic_beam/6_final.def --out signoff
+	signoff run signoff/xpic_beam.toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff/xpic_beam.r0
+	signoff run signoff/xpic_beam.toml --only power,ir -D placement=my -j $(THREADS) --out $(BUILD)/signoff/xpic_beam.my
+	signoff run signoff/xpic_top.toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff/xpic_top.ir
+	python3 checks/current_density.py $(BUILD)/signoff/xpic_beam.r0
+	python3 checks/current_density.py $(BUILD)/signoff/xpic_top.ir
+	python3 checks/flat_ir.py $(BUILD)/signoff/xpic_top.ir --r0 $(BUILD)/signoff/xpic_beam.r0 \
+	  --my $(BUILD)/signoff/xpic_beam.my
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/bench $(BUILD)/sim $(BUILD)/signoff
 
 # CONTINUOUS INTEGRATION
 # Each level goes as far as CI_STAGE; the layout checks then read the last
 # layout that the level reached. Every step runs, and the summary counts them.
-CI_STAGE_xpic_beam ?= route
-CI_STAGE_xpic_top ?= route
+CI_STAGE_xpic_beam ?= final
+CI_STAGE_xpic_top ?= final
 last_def = $$(ls $(BUILD)/$(1)/[2-6]_*.def | sort | tail -n 1)
 partition_chains = $$(sed -n 's/^SCAN [0-9]* chains of //p' $(BUILD)/xpic_beam/3_place.log | sed 's/ flops$$//')
 
@@ -191,7 +221,7 @@ ci-selftest:
 
 ci-flow-%:
 	$(MAKE) --no-print-directory $*-$(CI_STAGE_$*)
-	python3 checks/flow_gate.py $* --build $(BUILD) --upto $(filter %_$(CI_STAGE_$*),2_floorplan 3_place 4_cts 5_route 6_final)
+	python3 checks/flow_gate.py $* --build $(BUILD) --upto $(filter %_$(CI_STAGE_$*),2_floorplan 3_place 4_cts 5_route 5_2_eco 6_final)
 
 ci-early-%:
 	$(call signoff_early,$*,$(BUILD)/$*/3_place.def)

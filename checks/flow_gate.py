@@ -4,7 +4,7 @@ import pathlib
 import re
 import sys
 
-STAGES = ["2_floorplan", "3_place", "4_cts", "5_route", "6_final"]
+STAGES = ["2_floorplan", "3_place", "4_cts", "5_route", "5_2_eco", "6_final"]
 # Messages of a constraint that names nothing, or does nothing.
 NOT_FOUND = re.compile(r"\[WARNING STA-(0363|0366|0367|0368|0471|0472|0473)\]")
 
@@ -55,7 +55,8 @@ def main():
             return None
 
     for name in ["unconstrained_endpoints", "illegal_placement", "supply_faults",
-                 "unrouted_nets", "router_violations", "antenna_violations"]:
+                 "unrouted_nets", "router_violations", "antenna_violations", "wiring_faults",
+                 "unbuffered_input_ports", "shared_output_ports"]:
         value = number(name)
         if value is not None and value > 0:
             failures.append(f"{name} {figures[name]}")

@@ -1,5 +1,11 @@
 include = "signoff/xpic_top.limits.toml"
 design = "designs/xpic_top.json"
+patience = 3                   # 8.2 mm2 of flat layout for the decks and extraction
+
+# The extra rules of the kit's deck run on one core, over an hour at this
+# area. A release leaves them out above 10,000 cells, and so does this run.
+[decks]
+extra_rules = false
 
 [vars]
 beam = "build/xpic_beam"   # the partition's build, whose views the top reads

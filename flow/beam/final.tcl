@@ -70,7 +70,7 @@ if {[info exists ::env(FINAL_VIEW)]} {
 }
 
 read_kit
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_eco.odb
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/${design}_func.sdc"}]
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -87,7 +87,7 @@ check_placement
 
 # CHECKS
 set antennas [check_antennas -report_file $reports/6_final_antenna.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 puts "CHECKS antennas $antennas, wiring faults $wiring_faults"
 
 # LAYOUT AND NETLIST
@@ -97,25 +97,7 @@ write_verilog -remove_cells $fill_cells $views/$design.v
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
 # PARASITICS
-# The platform's extraction rules are nominal. The slow and fast files scale
-# the capacitance unit by the spread of the kit's maximum and minimum rule
-# sets (+12 and -12 percent).
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $spef_file(typ)
-
-set channel [open $spef_file(typ)]
-set spef [read $channel]
-close $channel
-if {![regexp {\*C_UNIT ([0-9.eE+-]+) (\w+)} $spef -> unit_value unit_name]} {
-  error "no C_UNIT in $spef_file(typ)"
-}
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set channel [open $spef_file($corner) w]
-  puts -nonewline $channel [regsub {\*C_UNIT [^\n]*} $spef "*C_UNIT [expr {$unit_value * $scale}] $unit_name"]
-  close $channel
-}
-unset spef
+extract_corners $build_dir/6_final.def $views/$design
 
 # GDS
 set gds_file $views/$design.gds
@@ -129,10 +111,10 @@ exec $::env(PYTHON_EXE) flow/common/merge_gds.py \
 # extracted parasitics of each corner.
 set ::env(FINAL_ANTENNAS) $antennas
 set ::env(FINAL_WIRING) $wiring_faults
-# Fill adds no wire, so the router's count is the one of the routing stage.
-set channel [open $build_dir/5_route.metrics]
+# Fill adds no wire, so the router's count is the one of the ECO stage.
+set channel [open $build_dir/5_2_eco.metrics]
 if {![regexp {router_violations (\d+)} [read $channel] -> ::env(FINAL_ROUTER)]} {
-  error "no router violation count in $build_dir/5_route.metrics"
+  error "no router violation count in $build_dir/5_2_eco.metrics"
 }
 close $channel
 

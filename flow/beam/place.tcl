@@ -200,7 +200,7 @@ report_checks -path_delay max -corner slow -through $read_pins -digits 3 > $repo
 report_checks -path_delay max -corner slow -to [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"]] \
   -digits 3 > $reports/3_place_sram_input.rpt
 
-check_routability -report_file $reports/3_place_congestion.rpt
+report_routability $reports/3_place_congestion.rpt
 
 # PICTURE
 set ::env(PICTURE_DEF) $build_dir/3_place.def

@@ -129,7 +129,7 @@ proc read_corner_parasitics {stem} {
 # new buffers keep that share of their own limit in hand.
 set repair_args [list -setup_margin 0.30 -hold_margin 0.15 -extract_args [list -ext_model_file $rcx_rules -exact] \
   -design_args {-cap_margin 12}]
-repair_routed_timing {*}$repair_args
+repair_extracted {*}$repair_args
 
 for {set round 1} {$round <= 3} {incr round} {
   read_corner_parasitics $build_dir/5_route
@@ -142,7 +142,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   puts "ROUTE [expr {[llength $overloaded] / 2}] pins over their load limit at the slow corner"
   if {[llength $overloaded] == 0} break
-  repair_routed_timing {*}$repair_args
+  repair_extracted {*}$repair_args
   foreach {pin limit} $overloaded {
     set_max_capacitance $limit $pin
   }
@@ -157,7 +157,7 @@ write_def $build_dir/5_route.def
 
 # REPORTS
 report_wire_length -summary -detailed_route
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 read_corner_parasitics $build_dir/5_route
 
 puts [format "ROUTE setup slow %.3f ns (TNS %.3f), hold fast %.3f ns (TNS %.3f)" \

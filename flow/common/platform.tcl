@@ -72,3 +72,26 @@ proc set_kit_rc {} {
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# ROUTER COMMANDS
+# Repair on extracted wires and the wiring and routability checks are the
+# router's own commands, kept in tools/.
+source tools/layout_commands.tcl
+
+# PARASITICS FOR TIMING
+# The router's own extraction reads about half the resistance that
+# OpenROAD's extractor finds on the same wires (0.70 against 1.42 kohm on one
+# SRAM clock net), which hid a hold miss into an SRAM. Final figures, views
+# and the ECO therefore take their parasitics from an OpenROAD session on the
+# DEF, with the capacitance unit of the slow and fast files scaled by the
+# spread of the kit's maximum and minimum rule sets (+12 and -12 percent).
+proc extract_corners {def stem {lefs {}}} {
+  global threads
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_STEM) $stem
+  set ::env(EXTRACT_LEFS) $lefs
+  exec openroad -no_splash -threads $threads -exit flow/common/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stem.$corner.spef
+  }
+}

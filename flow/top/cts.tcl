@@ -179,14 +179,15 @@ detailed_placement
 # A partition's output pin can be driven by a cell that also feeds logic
 # inside the partition, which the partition's timing view does not show. A
 # buffer beside each output pin takes the top's wire off that cell. The scan
-# outputs, which run across the arm to the east edge, are left to repair,
-# since a fixed buffer there only slowed them.
+# outputs get one too: left to repair, they drove 140 fF of wire to a large
+# inverter, with a 1.2 ns slew at the pin, and missed their port budget. Their
+# buffer is larger, since it starts the 1.8 mm run to the east edge.
 set output_buffers {}
 foreach inst $beams {
   set toward_arm [expr {[[$inst getBBox] yMin] == 0 ? $halo : -$halo - $row}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [string match scan_out* [[$iterm getMTerm] getName]]} {
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
       continue
     }
     set loads {}
@@ -202,7 +203,8 @@ foreach inst $beams {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {$toward_arm > 0 ? [$box yMax] + $toward_arm : [$box yMin] + $toward_arm}]
     set buffer_name [string map {/ _ [ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]_buf"]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    set buffer_cell [expr {[string match scan_out* [[$iterm getMTerm] getName]] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
       -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
       -buffer_name $buffer_name -net_name [string range $buffer_name 0 end-4]
     lappend output_buffers [get_cells ${buffer_name}*]

@@ -76,7 +76,7 @@ if {[info exists ::env(FINAL_VIEW)]} {
 
 read_kit
 read_beam_views
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_eco.odb
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/${design}_func.sdc"}]
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -102,10 +102,7 @@ write_verilog -remove_cells $fill_cells $views/$design.v
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
 # PARASITICS
-write_corner_spefs $views/$design
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef_file($corner)
-}
+extract_corners $build_dir/6_final.def $views/$design [list $beam_lef]
 
 # GDS
 # The partitions' layout goes in from their own GDS, which brings its own
@@ -140,10 +137,10 @@ foreach path [glob constraints/${design}_*.sdc] {
 }
 
 # FIGURES
-# Fill adds no wire, so the router's count is the one of the routing stage.
-set channel [open $build_dir/5_route.metrics]
+# Fill adds no wire, so the router's count is the one of the ECO stage.
+set channel [open $build_dir/5_2_eco.metrics]
 if {![regexp {router_violations (\d+)} [read $channel] -> violations]} {
-  error "no router violation count in $build_dir/5_route.metrics"
+  error "no router violation count in $build_dir/5_2_eco.metrics"
 }
 close $channel
 # The stage's figures come from the functional session, which reads the
