@@ -172,9 +172,9 @@ xpic_top-signoff: xpic_beam-signoff
 .PHONY: flat power
 flat: $(BUILD)/xpic_top/6_final.odb
 	@mkdir -p "$$(readlink -m $(BUILD)/flat)"
-	THREADS=$(THREADS) openroad -no_splash -exit checks/flat_timing.tcl > $(BUILD)/flat/flat_timing.log 2>&1; \
+	THREADS=$(THREADS) sta -no_splash -exit checks/flat_timing.tcl > $(BUILD)/flat/flat_timing.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|FIGURE|NOTE)" $(BUILD)/flat/flat_timing.log; exit $$status
-	THREADS=$(THREADS) openroad -no_splash -exit checks/insertion_delay.tcl > $(BUILD)/flat/insertion_delay.log 2>&1; \
+	THREADS=$(THREADS) sta -no_splash -exit checks/insertion_delay.tcl > $(BUILD)/flat/insertion_delay.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|FIGURE|NOTE)" $(BUILD)/flat/insertion_delay.log; exit $$status
 
 power: $(BUILD)/xpic_top/6_final.odb

@@ -56,7 +56,7 @@ def main():
 
     for name in ["unconstrained_endpoints", "illegal_placement", "supply_faults",
                  "unrouted_nets", "router_violations", "antenna_violations", "wiring_faults",
-                 "unbuffered_input_ports", "shared_output_ports"]:
+                 "unbuffered_input_ports", "unbuffered_output_ports"]:
         value = number(name)
         if value is not None and value > 0:
             failures.append(f"{name} {figures[name]}")

@@ -44,7 +44,7 @@ while {$rounds < $max_rounds} {
 
   start_eco_round
   buffer_input_ports $bare_ports
-  buffer_shared_outputs [shared_output_ports]
+  buffer_output_ports [unbuffered_output_ports]
   buffer_slew_misses
   repair_design -slew_margin $eco_slew_margin -cap_margin 5
   repair_timing -setup -setup_margin 0.0
@@ -77,4 +77,4 @@ puts "ECO $rounds rounds, router violations $violations, antennas $antennas, wir
 source flow/common/metrics.tcl
 write_stage_metrics 5_2_eco routed 1 router_violations $violations antenna_violations $antennas \
   wiring_faults $wiring_faults eco_rounds $rounds unbuffered_input_ports [llength [unbuffered_input_ports]] \
-  shared_output_ports [llength [shared_output_ports]]
+  unbuffered_output_ports [llength [unbuffered_output_ports]]

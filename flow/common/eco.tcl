@@ -9,15 +9,15 @@ set eco_buffer_pattern {^sg13g2_(buf|dlygate)}
 set eco_diode_master sg13g2_antennanp
 
 proc report_eco_figures {label} {
-  puts [format "ECO %s: setup slow %.3f ns, hold fast %.3f ns, %d limit misses, %d input ports without a buffer" \
+  puts [format "ECO %s: setup slow %.3f ns, hold fast %.3f ns, %d limit misses, %d input and %d output ports without a buffer" \
     $label [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] \
-    [count_limit_misses] [llength [unbuffered_input_ports]]]
+    [count_limit_misses] [llength [unbuffered_input_ports]] [llength [unbuffered_output_ports]]]
 }
 
 proc eco_needed {bare_ports} {
   global eco_hold_margin
   return [expr {[sta::worst_slack -max -scene slow] < 0.0 || [sta::worst_slack -min -scene fast] < $eco_hold_margin
-    || [count_limit_misses] > 0 || [llength $bare_ports] > 0 || [llength [shared_output_ports]] > 0}]
+    || [count_limit_misses] > 0 || [llength $bare_ports] > 0 || [llength [unbuffered_output_ports]] > 0}]
 }
 
 proc count_limit_misses {} {
@@ -80,47 +80,64 @@ proc buffer_input_ports {bterms} {
   puts "ECO [llength $bterms] input port buffers"
 }
 
-# SHARED OUTPUT NETS
-# A scan chain that ends on a flop behind an output port leaves scan_out on
-# the same net as that port. The timing view then couples the two pins, and
-# gives each the late delay of the other's largest load, which read 4.9 ns
-# against 3.5 ns at the top. Every output port on such a net gets a buffer of
-# its own.
-proc shared_output_ports {} {
-  set shared {}
+# OUTPUT PORT BUFFERS
+# Every output port is driven by a buffer of its own. Registered outputs
+# leave their flop straight to the pin, and a scan chain that ends on a flop
+# behind an output port leaves scan_out on that port's net. The timing view
+# then couples the two pins and gives each the late delay of the other's
+# largest load, which read 4.9 ns against 3.5 ns at the top.
+set eco_output_buffer sg13g2_buf_4
+set eco_driver_pattern {^sg13g2_(buf|inv|dlygate)}
+set eco_tie_pattern {^sg13g2_tie}
+
+proc unbuffered_output_ports {} {
+  global eco_driver_pattern eco_tie_pattern
+  set found {}
   foreach net [[ord::get_db_block] getNets] {
     set ports [lsort [lmap bterm [$net getBTerms] {
       if {[$bterm getIoType] ne "OUTPUT"} continue
       $bterm getName
     }]]
-    if {[llength $ports] > 1} {
-      lappend shared {*}$ports
+    if {[llength $ports] == 0 || [llength $ports] < [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {[regexp $eco_tie_pattern $driver]} {
+      continue
+    }
+    if {[llength $ports] > 1 || ![regexp $eco_driver_pattern $driver]} {
+      lappend found {*}$ports
     }
   }
-  return $shared
+  return $found
 }
 
-# The shared net takes a name of its own, so that no inner net keeps a
+# The driving net takes a name of its own, so that no inner net keeps a
 # port's name, and each port gets a net named after it behind its buffer.
-proc buffer_shared_outputs {names} {
-  global eco_port_buffer
+proc buffer_output_ports {names} {
+  global eco_output_buffer
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $eco_port_buffer]
+  set master [[ord::get_db] findMaster $eco_output_buffer]
   set core [$block getCoreArea]
   set count 0
   set renamed 0
   foreach name $names {
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
-    if {[$net getName] ne "port_shared_$renamed"} {
-      $net rename port_shared_[incr renamed]
+    if {[$net getName] ne "port_driver_$renamed"} {
+      $net rename port_driver_[incr renamed]
     }
     if {[$block findNet $name] ne "NULL"} {
       error "a net named $name is in the way of its port"
     }
     set port_net [odb::dbNet_create $block $name]
     $bterm connect $port_net
-    set buffer [odb::dbInst_create $block $master port_split_buffer_[incr count]]
+    set buffer [odb::dbInst_create $block $master port_output_buffer_[incr count]]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $port_net
     set box [$bterm getBBox]
@@ -130,7 +147,7 @@ proc buffer_shared_outputs {names} {
     $buffer setPlacementStatus PLACED
   }
   global_connect
-  puts "ECO $count output ports split off $renamed shared nets"
+  puts "ECO $count output port buffers on $renamed nets"
 }
 
 # SLEW AT INPUT PINS
