@@ -90,5 +90,5 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # POWER
 # The ten feed points of each rail: both ends of its five TopMetal2 straps.
 [power]
-sources.VDD = [["TopMetal2", 280.76, 1], ["TopMetal2", 280.76, 2195.18], ["TopMetal2", 1029.47, 1], ["TopMetal2", 1029.47, 2195.18], ["TopMetal2", 1778.17, 1], ["TopMetal2", 1778.17, 2195.18], ["TopMetal2", 2526.88, 1], ["TopMetal2", 2526.88, 2195.18], ["TopMetal2", 3275.58, 1], ["TopMetal2", 3275.58, 2195.18]]
-sources.VSS = [["TopMetal2", 655.12, 1], ["TopMetal2", 655.12, 2195.18], ["TopMetal2", 1403.82, 1], ["TopMetal2", 1403.82, 2195.18], ["TopMetal2", 2152.52, 1], ["TopMetal2", 2152.52, 2195.18], ["TopMetal2", 2901.23, 1], ["TopMetal2", 2901.23, 2195.18], ["TopMetal2", 3649.93, 1], ["TopMetal2", 3649.93, 2195.18]]
+sources.VDD = [["TopMetal2", 280.91, 1], ["TopMetal2", 280.91, 2195.18], ["TopMetal2", 1030.00, 1], ["TopMetal2", 1030.00, 2195.18], ["TopMetal2", 1779.08, 1], ["TopMetal2", 1779.08, 2195.18], ["TopMetal2", 2528.17, 1], ["TopMetal2", 2528.17, 2195.18], ["TopMetal2", 3277.26, 1], ["TopMetal2", 3277.26, 2195.18]]
+sources.VSS = [["TopMetal2", 655.45, 1], ["TopMetal2", 655.45, 2195.18], ["TopMetal2", 1404.54, 1], ["TopMetal2", 1404.54, 2195.18], ["TopMetal2", 2153.63, 1], ["TopMetal2", 2153.63, 2195.18], ["TopMetal2", 2902.72, 1], ["TopMetal2", 2902.72, 2195.18], ["TopMetal2", 3651.80, 1], ["TopMetal2", 3651.80, 2195.18]]

@@ -1,4 +1,7 @@
 THREADS ?= 4
+# The router's results repeat exactly only at one thread count, so the
+# layout stages always run on this many, whatever THREADS says.
+LAYOUT_THREADS := 6
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -15,7 +18,7 @@ synthesize = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) RTL_FILES="$
 
 # PLACE AND ROUTE
 # $(call layout,DESIGN,flow folder,stage,stage number)
-layout = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+layout = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(LAYOUT_THREADS) \
 	laypnr -exit flow/$(2)/$(3).tcl > $(BUILD)/$(1)/$(4)_$(3).log 2>&1
 
 # FOUR-STATE SIMULATION
