@@ -75,11 +75,6 @@ from = ["u_ring.u_regs.read_data"]
 modes = ["func", "mbist"]
 reason = "read data, held by clk until the request falls and taken by the ring only after the synchronized acknowledge"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["mbist_en"]
-reason = "memory BIST request from outside, synchronized to clk"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1628,8 +1628,8 @@ module xpic_tb;
     discarded = 0;
     reset_flag = 1'b1;
 
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     ring_din = 1'b0;
     ring_capture = 1'b0;
     ring_update = 1'b0;
@@ -1647,7 +1647,12 @@ module xpic_tb;
     chn_vq = '0;
 
     // power-up reset
-    #(ring_rst_min_ns + 3.0);
+    // Both resets fall before the first clock edge, so that every
+    // asynchronous reset sees an edge from any start state of a netlist.
+    #1.0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(ring_rst_min_ns + 2.0);
     ring_rst_n = 1'b1;
     #(rst_min_ns);
     rst_n = 1'b1;

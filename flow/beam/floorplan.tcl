@@ -303,6 +303,35 @@ for {set x [expr {$x + $feed_step}]} {$x < $core_x1 - $feed_width} {set x [expr 
   lappend straps [list [snap $x 0.01] $rail $feed_width]
 }
 
+# Rails end at the logic column's west edge. A rail whose nearest feed lies
+# more than a feed step inside that edge gets one more feed just inside it,
+# since the cells at the edge would otherwise hang on a long single-ended
+# stretch of rail. In the MY placement that took the drop from 0.72% to
+# 0.59%. A second feed at the core's east edge, over the pins, left detailed
+# routing at over 300 violations.
+foreach {edge inward} [list $logic_x 1] {
+  foreach rail {VDD VSS} {
+    set nearest $core_width
+    foreach strap $straps {
+      lassign $strap x strap_rail
+      set depth [expr {($x - $edge) * $inward}]
+      if {$strap_rail eq $rail && $depth >= 0.0 && $depth < $nearest} {
+        set nearest $depth
+      }
+    }
+    if {$nearest <= $feed_step} continue
+    set x [snap [expr {$edge + 2 * $inward * $feed_width}] 0.01]
+    foreach strap $straps {
+      lassign $strap other_x other_rail other_width
+      if {abs($other_x - $x) < $other_width / 2.0 + 1.5 * $feed_width} {
+        error "no room for a $rail feed at [format %.2f $x], $other_rail strap at $other_x"
+      }
+    }
+    lappend straps [list $x $rail $feed_width]
+    puts [format "GRID %s feed at %.2f, %.1f um inside the rail end" $rail $x [expr {abs($x - $edge)}]]
+  }
+}
+
 foreach strap $straps {
   lassign $strap x rail width
   add_pdn_stripe -grid core -layer TopMetal1 -width $width -nets $rail \

@@ -53,6 +53,10 @@ foreach core_row [$block getRows] {
   dict set row_orient [lindex [$core_row getOrigin] 1] [$core_row getOrient]
 }
 set capture_flops {}
+# Capture flops under an SRAM at the east end lie in the output registers'
+# region, which the legalizer keeps for the group's members. Outside the
+# group, one was moved 300 um off its pin, past the pin's load limit.
+set region_captures 0
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ne $sram_master} {
     continue
@@ -74,10 +78,14 @@ foreach sram [$block getInsts] {
       $flop setLocation $x $y
       $flop setPlacementStatus FIRM
       lappend capture_flops $flop
+      if {$x >= [$die xMax] - round($east_end_width * $dbu) && $y >= $arm_bottom && $y < $arm_top} {
+        $group addInst $flop
+        incr region_captures
+      }
     }
   }
 }
-puts "CAPTURE [llength $capture_flops] flops placed at the SRAM read pins"
+puts "CAPTURE [llength $capture_flops] flops placed at the SRAM read pins, $region_captures of them in the output registers' region"
 
 # SCAN CHAINS
 # Chains 32 to 41 hold the top's own flops, with lengths that differ by one
