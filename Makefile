@@ -34,7 +34,7 @@ $(foreach level,$(LEVELS),$(eval $(level)_sdc := $(wildcard constraints/$(level)
 FLOW_LATE := flow/common/eco.tcl flow/common/extract.tcl
 FLOW_COMMON := $(filter-out $(FLOW_LATE),$(wildcard flow/common/*.tcl flow/common/*.py flow/*/stage.tcl \
 	tools/layout_settings.tcl tools/layout_commands.tcl))
-$(foreach level,$(LEVELS),$(eval $(level)_eco_inputs += $(FLOW_LATE)))
+$(foreach level,$(LEVELS),$(eval $(level)_eco_inputs += $(FLOW_LATE) $(wildcard flow/$($(level)_flow)/eco_reroute.txt)))
 $(foreach level,$(LEVELS),$(eval $(level)_final_inputs += flow/common/extract.tcl))
 
 # The top places the partition by its abstract.
@@ -165,11 +165,18 @@ $(LEVELS:%=%-signoff): %-signoff: $(BUILD)/%/6_final.odb
 xpic_top-signoff: xpic_beam-signoff
 
 # CHECKS ACROSS BOTH LEVELS
-# Flat timing and insertion delay read both levels' final netlists and
+# The scan shift and memory BIST runs simulate the final netlists. Flat
+# timing and insertion delay read both levels' final netlists and
 # parasitics. The two-level drop adds the top's strap drop to each
 # partition's own drop, fed as in its R0 and its MY placement, and current
 # density is read on each level's IR run.
-.PHONY: flat power
+.PHONY: flat power dft
+dft: $(BUILD)/xpic_top/6_final.odb
+	python3 checks/scan_shift.py xpic_beam --netlist $(BUILD)/xpic_beam/views/xpic_beam.v
+	python3 checks/scan_shift.py xpic_top --netlist $(BUILD)/xpic_top/views/xpic_top.v \
+	  --beam-netlist $(BUILD)/xpic_beam/views/xpic_beam.v
+	checks/mbist_netlist.sh $(BUILD)/xpic_top/views/xpic_top.v $(BUILD)/xpic_beam/views/xpic_beam.v
+
 flat: $(BUILD)/xpic_top/6_final.odb
 	@mkdir -p "$$(readlink -m $(BUILD)/flat)"
 	THREADS=$(THREADS) sta -no_splash -exit checks/flat_timing.tcl > $(BUILD)/flat/flat_timing.log 2>&1; \

@@ -26,6 +26,7 @@ file mkdir $reports
 set started [clock seconds]
 
 extract_corners $build_dir/5_route.def $build_dir/5_2_eco_0
+read_reroute_list flow/beam/eco_reroute.txt
 report_eco_figures "before"
 
 # ROUNDS

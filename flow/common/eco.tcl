@@ -8,6 +8,28 @@ set eco_port_buffer sg13g2_buf_2
 set eco_buffer_pattern {^sg13g2_(buf|dlygate)}
 set eco_diode_master sg13g2_antennanp
 
+# NETS ROUTED AGAIN
+# Nets that a sign-off run marked after the router reported a clean route
+# are listed with that run in the level's reroute file, and lose their
+# wires in the first round.
+set eco_reroute_nets {}
+
+proc read_reroute_list {file} {
+  global eco_reroute_nets
+  if {![file exists $file]} {
+    return
+  }
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend eco_reroute_nets $line
+    }
+  }
+  close $channel
+  puts "ECO [llength $eco_reroute_nets] nets listed in $file to route again"
+}
+
 proc report_eco_figures {label} {
   puts [format "ECO %s: setup slow %.3f ns, hold fast %.3f ns, %d limit misses, %d input and %d output ports without a buffer" \
     $label [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] \
@@ -15,8 +37,8 @@ proc report_eco_figures {label} {
 }
 
 proc eco_needed {bare_ports} {
-  global eco_hold_margin
-  return [expr {[sta::worst_slack -max -scene slow] < 0.0 || [sta::worst_slack -min -scene fast] < $eco_hold_margin
+  global eco_hold_margin eco_reroute_nets
+  return [expr {[llength $eco_reroute_nets] > 0 || [sta::worst_slack -max -scene slow] < 0.0 || [sta::worst_slack -min -scene fast] < $eco_hold_margin
     || [count_limit_misses] > 0 || [llength $bare_ports] > 0 || [llength [unbuffered_output_ports]] > 0}]
 }
 
@@ -226,6 +248,22 @@ proc finish_eco_round {drc_report} {
       dict set touched $name 1
     }
   }
+  # Repair takes the wires off some nets that it tries and then leaves as
+  # they were, so every signal net without wires is routed as well.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      dict set touched [$net getName] 1
+    }
+  }
+  global eco_reroute_nets
+  foreach name $eco_reroute_nets {
+    if {[$block findNet $name] eq "NULL"} {
+      error "no net $name to route again"
+    }
+    dict set touched $name 1
+  }
+  set eco_reroute_nets {}
   set destroyed 0
   foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
