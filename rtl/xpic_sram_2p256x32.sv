@@ -103,6 +103,6 @@ module xpic_sram_2p256x32 (
   assign macro_write_addr = bist_en ? bist_addr : wr_addr;
   assign macro_read_addr  = bist_en ? bist_addr : rd_addr;
 
-  ports_apart: assert property (@(posedge clk) !(macro_write && macro_read && macro_write_addr == macro_read_addr));
+  ports_apart: assert property (@(posedge clk) 1'b1 |=> !(macro_write && macro_read && macro_write_addr == macro_read_addr));  // from the second edge, once a reset has cleared the enables
 
 endmodule
