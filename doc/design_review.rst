@@ -50,8 +50,8 @@ First round
        sit on those straps only, and the project's own script runs IR and
        current density on the flat grid of both levels.
      - sign-off IR at both levels with ten feed points per rail, the flat IR
-       and current-density script at 1.25 times peak (first runs: two levels
-       1.981%, current density 62.6% of the limit)
+       and current-density script at 1.25 times peak (final layouts: two
+       levels 1.754%, current density 64.0% of the limit)
    * - DR-3
      - On the 12-subchannel plan with an 8-cycle offset, a lag of 8 equals a
        lead of 4 (modulo 12). The first common tag paired samples one frame
@@ -175,8 +175,9 @@ changed plan was reviewed in the same way.
      - TopMetal2 pattern offset by a quarter pitch, and partition TopMetal1
        contract straps for both placements, each with the rail above it.
      - partition IR with the R0 sources and with the MY sources, top IR with
-       ten feed points per rail (first runs: partition 0.534% with the R0
-       feeds, 0.778% with the MY feeds, open)
+       ten feed points per rail (final layouts: partition 0.591% with the R0
+       feeds and 0.592% with the MY feeds, after one more feed per rail at
+       the logic column's edge; top 0.641%)
    * - R2-5
      - A tag repeated in the next cycle was filtered with the wrong previous
        sample. With the history written at c2, a repeat at distance 1 read it

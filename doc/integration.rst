@@ -29,7 +29,8 @@ The Makefile builds every view from a checkout of the repository.
    * - netlist
      - final Verilog netlists of ``xpic_top`` and ``xpic_beam``
    * - SPEF
-     - parasitics of both levels at each corner
+     - parasitics of both levels at each corner, from OpenROAD's extraction
+       of the final layout
    * - SDC
      - constraints of ``xpic_top`` for each mode (func, shift, mbist)
    * - IR and current density
@@ -140,8 +141,9 @@ Test access
      - 0
      - 1
 
-- Full scan with 40 chains on ``scan_in`` and ``scan_out``. Chains 0 to 31
-  pass through the partitions, 8 per beam, and chains 32 to 39 are in the top.
+- Full scan with 42 chains on ``scan_in`` and ``scan_out``. Chains 0 to 31
+  pass through the partitions, 8 per beam, and chains 32 to 41 are in the top;
+  chain 41 ends on the ``ring_clk`` flops.
   Chain lengths are within 10% of each other. Shift runs at 40 MHz with a
   5 ns budget on the scan pins.
 - Memory BIST starts when ``mbist_en`` rises and ends with ``mbist_done``,

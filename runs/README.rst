@@ -107,8 +107,83 @@ named by their folder under the cache, committed states by their commit.
      -
      - 0
      - 1.69 mm2 die
+   * - E-1
+     - both
+     - 382c1a8, build/
+     - ECO stage
+     - beam +0.073 / 0; top +0.094 / 0
+     - beam +0.105; top +0.056
+     -
+     - 0 / 0
+     -
+   * - W-2
+     - xpic_beam
+     - 382c1a8, build/
+     - whole sign-off
+     - +0.074 / 0
+     - +0.105
+     -
+     - 0
+     - 28 passed, failed record
+   * - W-3
+     - xpic_top
+     - 382c1a8, build/
+     - whole sign-off
+     - +0.193 / 0
+     - +0.057
+     -
+     - 0
+     - 27 passed, failed gatesim, crossings, levels
+   * - W-4
+     - xpic_beam
+     - 1202904, build/
+     - whole sign-off
+     - +0.093 / 0
+     - +0.093
+     -
+     - 0
+     - 27 passed, failed routing
+   * - R-2
+     - both
+     - 3a486d4, build/
+     - final (GDS, views)
+     - beam +0.051 / 0; top +0.042 / 0
+     - beam +0.097; top +0.116
+     - beam 25 edges before detailed routing; top 0
+     - 0 / 0
+     - beam 66.9%; top 8.23 mm2
+   * - W-5
+     - xpic_beam
+     - 3a486d4, build/
+     - whole sign-off, PASS
+     - +0.052 / 0
+     - +0.107
+     -
+     - 0
+     - 1.69 mm2 die
+   * - T-2
+     - flat
+     - 3a486d4, build/
+     - final views
+     - +0.052 / 0
+     - +0.059
+     -
+     -
+     -
+   * - D-2
+     - both
+     - 3a486d4, final netlists
+     - scan shift, BIST
+     -
+     -
+     -
+     -
+     -
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
 F-2), flat_timing.rst (T-1), power.rst (I-1), dft.rst (D-1),
-routing.rst (R-1), signoff_beam.rst (W-1). The routed top is
-xpic_top_routed.png, its arm xpic_top_routed_arm.png.
+routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5), eco.rst
+(E-1), signoff_top.rst (W-3, W-6). The routed top is xpic_top_routed.png, its
+arm xpic_top_routed_arm.png, and the routed partition xpic_beam_routed.png.
+signoff.csv holds the figures of the last recorded whole run of each level,
+which the sign-off's record check compares against.

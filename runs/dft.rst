@@ -14,3 +14,16 @@ A copy with two chains crossed failed both chains (237 of 478 bits wrong),
 and a copy with one BIST write-data bit tied low failed BIST on SRAM 2 of
 each beam. The runs are zero-delay: they prove the chains' order and length,
 not their timing.
+
+D-2 ran both on the final netlists of commit 3a486d4 (``make dft``, the
+netlists that the final stage writes under ``views/``).
+
+::
+
+   scan xpic_beam: 8 of 8 chains passed, 0 other failures, simulator exit 0, 938 shifts
+   scan xpic_top: 42 of 42 chains passed, 0 other failures, simulator exit 0, 972 shifts
+   [48462.5 ns] init_bist: BIST done 2597 cycles after mbist_en
+   PASS mbist: init_bist on xpic_top.v with xpic_beam.v in u_beam0 to u_beam3
+
+The ECO's port buffers and split output nets sit on the chains' ends, and
+the shifts pass through them.

@@ -23,4 +23,36 @@ three misses showed that neither level sees alone.
   to ``clk``, and the one scan hop, from ``clk`` to ``ring_clk``, keeps its
   hold check.
 
-The fixes are in commit f938b53; the layouts have not been redone since.
+The fixes are in commit f938b53.
+
+T-2 read the final layouts of commit 3a486d4 (``make flat``), with both
+levels' parasitics from OpenROAD's extraction. Every mode and corner passed.
+
+::
+
+   flat setup WNS / TNS (slow)            +0.052 / 0.000 ns
+   flat hold WNS / TNS (fast)             +0.059 / 0.000 ns
+   insertion delay                        2.375 to 2.958 ns (limit 5.1)
+
+.. list-table:: Flat timing, T-1 against T-2
+   :header-rows: 1
+
+   * - figure
+     - T-1
+     - T-2
+   * - setup WNS, func, slow
+     - -0.254 ns
+     - +0.052 ns
+   * - hold WNS, shift
+     - -1.069 ns
+     - +0.059 ns
+   * - insertion delay
+     - 1.897 to 2.594 ns
+     - 2.375 to 2.958 ns
+
+The partition's scan outputs now leave through a buffer at the top's pin,
+and the partition holds them to a tighter budget in its ECO stage, so the
+path across the arm meets the 3.1 ns port budget. The clock-tree slew is
+only reported (480 ps at the slow corner), since the constraints set no
+clock-path transition limit; sign-off's clock check holds the clock pins to
+150 ps at the typical corner and passed at both levels.

@@ -42,3 +42,49 @@ Current density at 1.25 times peak: worst 62.6% of the DC limit, on a Metal1
 rail. The top's sign-off IR joins each partition through one node and draws
 its current near the feed points, so the two-level script, not that figure,
 judges the landings.
+
+I-2: the final layouts
+----------------------
+
+I-2 ran ``make power`` on the layouts of commit 3a486d4: the partition's
+power and IR with the straps that the top feeds in the R0 and in the MY
+placement, the top's power and IR with its ten feed points per rail, then
+the current-density and two-level scripts. The partition now carries one
+more TopMetal1 feed per rail just inside the logic column's west edge, the
+fix that the first attempt had found (0.72% VDD with the MY feeds before
+it, 0.59% after, on the same netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - limit
+   * - partition, R0 feeds
+     - 0.544%
+     - 0.591%
+     - 0.64%
+   * - partition, MY feeds
+     - 0.592%
+     - 0.576%
+     - 0.64%
+   * - top, ten feed points per rail
+     - 0.400%
+     - 0.641%
+     - 0.96%
+   * - both levels at 1.25 times the workload (worst partition)
+     -
+     - 1.754% (u_beam1)
+     - 2%
+
+Power at the workload is 136.0 mW a partition and 593.9 mW for the top with
+its four partitions. Current density at 1.25 times the workload is at most
+61.0% of the LEF's DC limit in the partition and 64.0% at the top, both on
+Metal1 rails.
+
+::
+
+   VSS  u_beam1   FS     r0         1.92     9.60  1404.54    7.10  1.391   1.739  _26059_
+   FIGURE flat_ir_drop_pct 1.754
+   PASS flat drop: worst 1.754% at 1.25 times the workload (budget 2%)

@@ -42,3 +42,38 @@ views now leave ``rst_n`` out, and flat timing bounds the release.
 
 A clean clone at fc68bdb ran ``.ci/run`` with an empty HOME in 24.5 minutes:
 ``13 passed, 0 failed``.
+
+R-2: the final flow
+-------------------
+
+R-2 is ``make xpic_top-final`` on commit 3a486d4: both levels from synthesis
+through routing, the ECO stage and the final stage, with the layout stages
+on six threads. The partition's flow takes about 12 minutes, of which
+detailed routing is 333 s, and the top's about 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - xpic_beam
+     - xpic_top
+   * - global route overflow edges, setup there
+     - 25, -0.399 ns
+     - 0, -0.096 ns
+   * - setup, slow, func (final, OpenROAD extraction)
+     - +0.051 ns
+     - +0.042 ns
+   * - hold, fast
+     - +0.097 ns
+     - +0.116 ns
+   * - router violations, antennas, unrouted nets
+     - 0, 0, 0
+     - 0, 0, 0
+   * - partition leaf latency, top registers, SRAM lead (slow)
+     -
+     - 2.653 ns, 2.744 ns, 0.390 ns
+
+The partition's global route carries 25 overflow edges into detailed
+routing, in the SRAM column gap, which the router clears. The routed
+partition is runs/xpic_beam_routed.png, the top runs/xpic_top_routed.png and
+its arm runs/xpic_top_routed_arm.png, drawn by OpenROAD from the final DEFs.

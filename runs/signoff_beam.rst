@@ -1,5 +1,11 @@
-Partition sign-off, first whole run
-===================================
+Partition sign-off
+==================
+
+W-5, the partition's whole sign-off on commit 3a486d4, passed (see the last
+section). The first run, W-1, and what followed are kept below.
+
+First whole run
+---------------
 
 W-1 ran the whole sign-off of ``xpic_beam`` on the layout of commit fc68bdb
 (``make xpic_top-final``, 8 threads, the partition's flow about 5 minutes).
@@ -77,3 +83,68 @@ committed.
      - 2,021,800 um
    * - router violations
      - 0
+
+Runs after the ECO stage
+------------------------
+
+The ECO stage (run E-1, runs/eco.rst) took the hold, slew and port-buffer
+misses of W-1. Three more whole runs followed.
+
+- W-2 (commit 382c1a8, layout on 8 threads): 28 checks passed. The run
+  failed only on its own pending list, whose ``record`` row nothing failed
+  any more. An earlier try of W-2 had also failed ``rtl`` with a loop through
+  ``out_hi[5]``, from the first version of the output-port split, which left
+  the port's name on the inner net.
+- W-4 (commit 1202904, layout on 6 threads, with the extra VDD and VSS feed
+  at the logic column's edge): 27 passed, DRC and LVS among them. The
+  routing check marked one Metal5 spacing on ``u_fir.part_im[2][3]`` at
+  (883.7, 237.0) um, on a jog that the router had reported clean. The ECO
+  now routes the nets of such a mark again (``flow/beam/eco_reroute.txt``).
+- W-5 (commit 3a486d4) passed every check.
+
+::
+
+   PASS  electrical   28 of 28 items passed, 185 s
+   PASS  slack        60 of 60 items passed, 186 s
+   PASS  routing      6 of 6 items passed, 273 s
+   PASS  ir           2 of 2 items passed, 315 s
+   PASS  lvs          10 of 10 items passed, 393 s
+   PASS  mutants      2 of 2 items passed, 412 s
+   PASS  drc          3 of 3 items passed, 1090 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xpic_beam: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table:: Figures of W-1 and W-5
+   :header-rows: 1
+
+   * - figure
+     - W-1
+     - W-5
+   * - setup slack, slow
+     - +0.099 ns
+     - +0.052 ns
+   * - hold slack, fast
+     - -0.012 ns
+     - +0.107 ns
+   * - IR drop, R0 feeds (VDD, VSS)
+     - 0.534% (worst)
+     - 0.544%, 0.591%
+   * - power at the workload
+     - 135.4 mW
+     - 136.0 mW
+   * - clock latency, skew
+     - 2.118 ns, 0.252 ns
+     - 2.109 ns, 0.342 ns
+   * - utilization
+     - 66.5%
+     - 66.9%
+   * - control mutants caught
+     - 13 of 20
+     - 14 of 20
+   * - DRC, LVS, router violations
+     - clean, clean, 0
+     - clean, clean, 0
+
+The ``record`` check had no row to compare with; W-5 wrote runs/signoff.csv,
+and later runs are held to it. The W-5 run uses the R0 feeds only; the MY
+feeds are run apart (runs/power.rst).

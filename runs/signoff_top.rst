@@ -1,0 +1,74 @@
+Top sign-off
+============
+
+Each whole run of ``xpic_top`` reads the partition's views (LEF, Liberty per
+corner, GDS) from its build, and its ``levels`` check needs a passing whole
+run of the partition on the same sources. A run takes about 25 minutes on 8
+threads, DRC of the flat 8.2 mm2 layout about 13 of them; the kit's extra
+rules are left out, as a release does above 10,000 cells.
+
+W-3
+---
+
+W-3 was the first whole run, on the layout of commit 382c1a8. It passed 27
+checks, DRC, LVS, slack, electrical and IR among them, and failed three:
+
+- ``gatesim``, every run of the synthesized netlist, in cycle one: the
+  SRAM wrapper's port assertion in ``u_beam3.u_hist`` sampled the partition's
+  random start state at the first clock edge, before the reset that was
+  already low had cleared the enables;
+- ``crossings``, on a ``[[crossing]]`` entry for ``mbist_en``, which the
+  constraints time as a synchronous input, so no crossing starts there;
+- ``levels``, because the partition's own run had not passed yet.
+
+The crossing entry was removed. A first fix of ``gatesim`` in the testbench,
+dropping both resets just after time zero, did not help, since a partition
+register that starts with its synchronized reset already low sees no edge.
+
+W-6
+---
+
+W-6 ran on commit 3a486d4 (partition W-5 passed on the same layout). It
+passed 28 checks and failed ``gatesim`` the same way, and ``levels``: the
+partition's passing report was older than the assertion change below.
+
+::
+
+   PASS  slack        69 of 69 items passed, 354 s
+   PASS  drc          3 of 3 items passed, 751 s
+   PASS  routing      6 of 6 items passed, 834 s
+   PASS  lvs          11 of 11 items passed, 930 s
+   FAIL  gatesim      0 of 24 items passed, 980 s
+   PASS  ir           2 of 2 items passed, 996 s
+   PASS  mutants      2 of 2 items passed, 1305 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL xpic_top (not signed off): 28 passed; failed: gatesim, levels
+
+The assertion now judges the ports from the second clock edge on (commit
+66c557b). Synthesis gives the same netlists at both levels with it, and a
+copy of the wrapper without its same-edge read suppression still trips it
+in the partition's hazard run.
+
+.. list-table:: Figures of W-6
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow
+     - +0.083 ns
+   * - hold slack, fast
+     - +0.118 ns
+   * - power at the workload, with the four partitions
+     - 593.9 mW
+   * - IR drop, ten feed points per rail
+     - 0.641% (VSS)
+   * - clock latency, skew
+     - 2.802 ns, 0.133 ns
+   * - coverage, lines and branches
+     - 96.9%, 94.7%
+   * - mutants, all and control
+     - 26 of 30, 19 of 20
+   * - cells of both levels
+     - 139,540
+   * - throughput in the workload run
+     - 1280 Msample/s
