@@ -179,11 +179,47 @@ named by their folder under the cache, committed states by their commit.
      -
      -
      -
+   * - W-6
+     - xpic_top
+     - 3a486d4, build/
+     - whole sign-off
+     - +0.083 / 0
+     - +0.118
+     -
+     - 0
+     - 28 passed, failed gatesim, levels
+   * - I-2
+     - both
+     - 3a486d4, build/
+     - power and IR
+     -
+     -
+     -
+     -
+     -
+   * - W-7
+     - xpic_beam
+     - 66c557b, build/
+     - whole sign-off, PASS
+     - +0.052 / 0
+     - +0.107
+     -
+     - 0
+     - 1.69 mm2 die
+   * - W-8
+     - xpic_top
+     - 66c557b, build/
+     - whole sign-off
+     - +0.083 / 0
+     - +0.118
+     -
+     - 0
+     - 29 passed, failed gatesim
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
 F-2), flat_timing.rst (T-1), power.rst (I-1), dft.rst (D-1),
-routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5), eco.rst
-(E-1), signoff_top.rst (W-3, W-6). The routed top is xpic_top_routed.png, its
+routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
+(E-1), signoff_top.rst (W-3, W-6, W-8). The routed top is xpic_top_routed.png, its
 arm xpic_top_routed_arm.png, and the routed partition xpic_beam_routed.png.
 signoff.csv holds the figures of the last recorded whole run of each level,
 which the sign-off's record check compares against.

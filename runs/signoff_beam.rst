@@ -2,7 +2,9 @@ Partition sign-off
 ==================
 
 W-5, the partition's whole sign-off on commit 3a486d4, passed (see the last
-section). The first run, W-1, and what followed are kept below.
+section), and so did W-7 on commit 66c557b, the frozen RTL, whose assertion
+change left the netlists as they were. The first run, W-1, and what followed
+are kept below.
 
 First whole run
 ---------------
@@ -101,6 +103,9 @@ misses of W-1. Three more whole runs followed.
   (883.7, 237.0) um, on a jog that the router had reported clean. The ECO
   now routes the nets of such a mark again (``flow/beam/eco_reroute.txt``).
 - W-5 (commit 3a486d4) passed every check.
+- W-7 (commit 66c557b) passed every check again after the SRAM assertion
+  moved one edge later; the top's ``levels`` check needs the partition's
+  run to be newer than its sources.
 
 ::
 

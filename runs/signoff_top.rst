@@ -72,3 +72,23 @@ in the partition's hazard run.
      - 139,540
    * - throughput in the workload run
      - 1280 Msample/s
+
+W-8
+---
+
+W-8 ran on commit 66c557b, with the partition's W-7 passing on the same
+sources. It passed 29 checks, ``levels`` among them, and failed only
+``gatesim``: every run reported an unexpected output "at cycle 0". The
+testbench's clock may fall at time zero from its random start, and the
+output monitor then recorded the netlist's random ``rtr_valid`` before any
+clock edge or reset. A probe on the synthesized netlist showed
+``rtr_valid`` low through the whole reset. The monitor now judges outputs
+from the first clock edge on; the RTL runs pass with it, and the top's whole
+run has to be repeated to show the gate-level runs passing.
+
+::
+
+   PASS  drc          3 of 3 items passed
+   FAIL  gatesim      0 of 24 items passed, 998 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL xpic_top (not signed off): 29 passed; failed: gatesim

@@ -571,8 +571,11 @@ module xpic_tb;
       compare(step);
   endfunction
 
+  // Outputs are judged from the first clock edge on. A netlist's registers
+  // start at random, and clk itself may fall at time zero.
   always @(negedge clk) begin
-    monitor_outputs();
+    if (cycle > 0)
+      monitor_outputs();
     drive_inputs();
     while (input_log.size() > 0 && input_log[0].edge_index + MODEL_LAG <= cycle)
       model_step(input_log.pop_front());
