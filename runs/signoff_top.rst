@@ -92,3 +92,22 @@ run has to be repeated to show the gate-level runs passing.
    FAIL  gatesim      0 of 24 items passed, 998 s
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF FAIL xpic_top (not signed off): 29 passed; failed: gatesim
+
+W-9
+---
+
+W-9 repeated the top's whole run on commit 0c2f280 with the monitor fixed.
+It passed 29 checks again, and ``gatesim`` now passes 10 of its 24 runs. The
+runs that fail start from the second random seed, and all read the same
+status register late in the run:
+
+::
+
+   FAIL  gatesim      10 of 24 items passed, 960 s
+   fail synth/test=workload: fails from seed2: BENCH FAIL 1 mismatches, after:
+     MISMATCH workload: register 0x16 reads 000002bf, expected 00000000 (mask 0000ffff)
+
+Register 0x16 is beam 2's drop count (``beam_drop[47:32]`` in the ring's
+register file). The count comes from the partition's ``sts_drop_count``, so
+some part of that path keeps a value from the random start that the RTL runs
+do not show. The cause is not found yet; the item stays pending.
