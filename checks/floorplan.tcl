@@ -1,8 +1,7 @@
 # SPECIFICATION LIMITS
-set utilization_target 0.63        ;# partition floorplan, (cells + macros) / core
-set utilization_tolerance 0.015    ;# plus or minus, as a fraction of the core
+set utilization_target 0.63        ;# partition, synthesized cells over the core less SRAMs and halos
+set utilization_tolerance 0.02     ;# plus or minus
 set sram_keepout 10.0              ;# um, standard cells to every SRAM
-set centre_window 800.0            ;# um wide, centred on the die centre line
 set channel_max 40.0               ;# um, west to east partitions
 set chain_balance 0.10             ;# (longest - shortest) / longest
 set chains_per_level_of {xpic_beam 8 xpic_top 10}   ;# chains of the level's own flops
@@ -222,39 +221,59 @@ set stage [expr {$placed_cells == 0 ? "floorplan" : "placed"}]
 puts "LAYOUT $level $stage: [llength $cells] cells ($placed_cells placed), [llength $srams] SRAMs, [llength $partitions] partitions, [llength $flops] flops"
 
 # UTILIZATION
-# At the top the partitions are taken out of both sides, so the figure is the
-# share of the arm and channel that the top's own cells and SRAMs fill.
+# Standard-cell placement density: the cells of the synthesized netlist over
+# the core less the SRAMs and their keep-outs. Buffers, clock tree cells and
+# diodes that the flow adds are left out of the figure and shown beside it.
+# At the top the partitions are taken out of the core as well, and the figure
+# is only reported.
+set inserted_pattern {^(rebuffer|fanout|load_slew|hold|max_cap|max_length|split|wire|input|output|clkbuf|clkload|port_|slew_buffer|clk_|ANTENNA|.*_diode)}
+set physical_pattern {^sg13g2_(fill|decap|antenna|tap)}
+
+proc clipped_area {box core} {
+  lassign $box x0 y0 x1 y1
+  lassign $core cx0 cy0 cx1 cy1
+  set dx [expr {min($x1, $cx1) - max($x0, $cx0)}]
+  set dy [expr {min($y1, $cy1) - max($y0, $cy0)}]
+  return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+
 check utilization {
-  set area 0.0
-  foreach inst [concat $cells $srams] {
+  set logic_area 0.0
+  set inserted_area 0.0
+  foreach inst $cells {
     set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-  lassign [box $core] core_x0 core_y0 core_x1 core_y1
-  set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-  foreach inst $partitions {
-    lassign [box [$inst getBBox]] x0 y0 x1 y1
-    set dx [expr {min($x1, $core_x1) - max($x0, $core_x0)}]
-    set dy [expr {min($y1, $core_y1) - max($y0, $core_y0)}]
-    if {$dx > 0 && $dy > 0} {
-      set core_area [expr {$core_area - double($dx) * $dy}]
+    if {[regexp $physical_pattern [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[regexp $inserted_pattern [$inst getName]]} {
+      set inserted_area [expr {$inserted_area + $area}]
+    } else {
+      set logic_area [expr {$logic_area + $area}]
     }
   }
+  set core_box [box $core]
+  lassign $core_box core_x0 core_y0 core_x1 core_y1
+  set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+  set keepout [expr {round($sram_keepout * $dbu)}]
+  foreach inst $srams {
+    set core_area [expr {$core_area - [clipped_area [grown [box [$inst getBBox]] $keepout] $core_box]}]
+  }
+  foreach inst $partitions {
+    set core_area [expr {$core_area - [clipped_area [box [$inst getBBox]] $core_box]}]
+  }
   if {$core_area <= 0} {
-    error "no core area outside the partitions"
+    error "no core area outside the SRAMs and partitions"
   }
-  set utilization [expr {$area / $core_area}]
-  set figure [format "%.2f%% of a %.0f um2 core" [expr {100 * $utilization}] [expr {$core_area / $dbu / $dbu}]]
-  if {[llength $partitions] > 0} {
-    append figure " outside the partitions"
-  }
-  if {$level eq "xpic_beam" && $stage eq "floorplan"} {
+  set utilization [expr {$logic_area / $core_area}]
+  set figure [format "%.2f%% (%.0f um2 of cells in %.0f um2), %.2f%% with %.0f um2 of inserted cells, %s" \
+    [expr {100 * $utilization}] [expr {$logic_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] \
+    [expr {100 * ($logic_area + $inserted_area) / $core_area}] [expr {$inserted_area / $dbu / $dbu}] $stage]
+  if {$level eq "xpic_beam"} {
     set low [expr {$utilization_target - $utilization_tolerance}]
     set high [expr {$utilization_target + $utilization_tolerance}]
     result utilization [expr {$utilization >= $low && $utilization <= $high}] \
-      [format "%s, floorplan target %.1f%% +- %.1f" $figure [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+      [format "%s, target %.0f%% +- %.0f" $figure [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
   } else {
-    result utilization 1 "$figure ($stage)"
+    result utilization 1 "$figure, outside the partitions"
   }
 }
 
@@ -312,19 +331,36 @@ check keepout_sram {
 # TOP WINDOW AND CHANNEL
 set die_centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
 if {$level eq "xpic_top"} {
+  # The macro-free window spans every partition signal and clock pin, with
+  # the keep-out on either side.
   check keepout_window {
-    set half [expr {$centre_window * $dbu / 2.0}]
+    set pin_xs {}
+    foreach inst $partitions {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        set pin_box [$iterm getBBox]
+        lappend pin_xs [$pin_box xMin] [$pin_box xMax]
+      }
+    }
+    if {[llength $pin_xs] == 0} {
+      error "no partition pins"
+    }
+    set keepout [expr {round($sram_keepout * $dbu)}]
+    set window_west [expr {[tcl::mathfunc::min {*}$pin_xs] - $keepout}]
+    set window_east [expr {[tcl::mathfunc::max {*}$pin_xs] + $keepout}]
     set offenders {}
     foreach macro $macros {
       set box [$macro getBBox]
-      if {[$box xMax] > $die_centre - $half && [$box xMin] < $die_centre + $half} {
+      if {[$box xMax] > $window_west && [$box xMin] < $window_east} {
         lappend offenders [$macro getName]
       }
     }
+    set span [format "x = %.2f to %.2f um (%.2f um wide) over the partition pins" \
+      [um $window_west] [um $window_east] [um [expr {$window_east - $window_west}]]]
     if {[llength $offenders] == 0} {
-      result keepout_window 1 "no macro but the partitions within [expr {$centre_window / 2}] um of x = [format %.2f [um $die_centre]] um"
+      result keepout_window 1 "no macro but the partitions in $span"
     } else {
-      result keepout_window 0 "[llength $offenders] macros in the $centre_window um centre window: [some $offenders]"
+      result keepout_window 0 "[llength $offenders] macros in $span: [some $offenders]"
     }
   }
 

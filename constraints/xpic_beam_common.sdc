@@ -44,7 +44,9 @@ set_output_delay {*}$clk_arrival -max $outside_ns [get_ports mbist_err*]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports mbist_err*]
 
 # test
-set_input_delay {*}$clk_arrival -max $outside_ns [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$clk_arrival -min 0.0 [get_ports {test_mode scan_en scan_in*}]
-set_output_delay {*}$clk_arrival -max $outside_ns [get_ports scan_out*]
+set_input_delay {*}$clk_arrival -max $outside_ns [get_ports {test_mode scan_en}]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$clk_arrival -max $scan_outside_ns [get_ports scan_in*]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$clk_arrival -max $scan_outside_ns [get_ports scan_out*]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports scan_out*]

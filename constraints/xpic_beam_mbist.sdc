@@ -12,4 +12,8 @@ set_case_analysis 1 [get_ports mbist_en]    ;# SRAMs on their BIST ports
 # partition take half each, which puts 3.03 ns outside every partition port.
 set outside_ns 3.03
 
+# Scan ports carry no data outside shift, so they take no share of the hop
+# here. They meet the shift split in the shift constraints.
+set scan_outside_ns 0.0
+
 source [file join [file dirname [info script]] xpic_beam_common.sdc]

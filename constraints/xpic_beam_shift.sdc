@@ -10,5 +10,6 @@ set_case_analysis 0 [get_ports mbist_en]    ;# memory BIST off
 # At the shift rate one hop across the boundary has 25.0 - 0.19 = 24.81 ns,
 # split in half between the top and the partition.
 set outside_ns 12.4
+set scan_outside_ns 12.4
 
 source [file join [file dirname [info script]] xpic_beam_common.sdc]

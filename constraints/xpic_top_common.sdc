@@ -53,9 +53,9 @@ set clk_scan_out {}
 for {set chain 0} {$chain < 41} {incr chain} {
     lappend clk_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$clk_arrival -max $in_ns [get_ports scan_in*]
+set_input_delay {*}$clk_arrival -max $scan_ns [get_ports scan_in*]
 set_input_delay {*}$clk_arrival -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$clk_arrival -max $out_ns [get_ports $clk_scan_out]
+set_output_delay {*}$clk_arrival -max $scan_ns [get_ports $clk_scan_out]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports $clk_scan_out]
-set_output_delay {*}$ring_arrival -max $out_ns [get_ports {scan_out[41]}]
+set_output_delay {*}$ring_arrival -max $scan_ns [get_ports {scan_out[41]}]
 set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[41]}]

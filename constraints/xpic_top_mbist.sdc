@@ -12,5 +12,10 @@ set in_ns 2.5     ;# channelizer and the other clk inputs
 set out_ns 3.1    ;# beam router and the BIST result
 set ring_ns 22.0  ;# ring port, on ring_clk
 
+# Scan ports carry no data outside shift: scan_en is held low, and the tester
+# reads scan_out only while shifting. They keep a zero budget here so that
+# every port stays timed, and meet their 5 ns budget in the shift constraints.
+set scan_ns 0.0
+
 source [file join [file dirname [info script]] xpic_top_crossings.sdc]
 source [file join [file dirname [info script]] xpic_top_common.sdc]

@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports mbist_en]    ;# memory BIST off
 set in_ns 5.0
 set out_ns 5.0
 set ring_ns 5.0
+set scan_ns 5.0
 
 source [file join [file dirname [info script]] xpic_top_common.sdc]
 

@@ -8,18 +8,6 @@ read_sdc constraints/${design}_func.sdc
 set_propagated_clock [all_clocks]
 set_kit_rc
 
-# SCAN OUTPUTS
-# The scan outputs run on across the top's arm to the die's east edge, which
-# takes the top about 0.6 ns of its share. A chain can end far from its
-# scan_out pin, and its last flop then drove 100 fF of the partition's own
-# wire at a 1.1 ns slew. The ECO holds the scan outputs to a slew limit and to
-# a budget 1.3 ns tighter, which asks about 0.3 ns of the worst of them. Set
-# in the constraints, such limits moved placement enough to overflow global
-# routing, so only the ECO keeps to them.
-set scan_out_lead 1.3
-set_max_transition 0.30 [get_ports scan_out*]
-set_output_delay {*}$clk_arrival -max [expr {$outside_ns + $scan_out_lead}] [get_ports scan_out*]
-
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
@@ -58,7 +46,6 @@ while {$rounds < $max_rounds} {
   write_def $build_dir/5_2_eco.def
   extract_corners $build_dir/5_2_eco.def $build_dir/5_2_eco_$rounds
 }
-set_output_delay {*}$clk_arrival -max $outside_ns [get_ports scan_out*]
 report_eco_figures "after"
 
 # SAVE

@@ -52,30 +52,13 @@ set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst get
 puts "SCAN swapped $swapped flops, $left left"
 
 # OUTLINE
-set utilization 0.63
-set aspect 2.0
+# Fixed at RTL freeze from 63% standard-cell utilization (Specification,
+# Floorplan). The core holds the synthesized cells at 63% beside the six
+# SRAMs and their halos, on the row and site grid.
+set core_width 1685.76
+set core_height 842.94
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
-
-set cell_area 0.0
-set macro_area 0.0
-set srams {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-  if {[$master getName] eq $sram_master} {
-    lappend srams $inst
-  }
-}
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_x0 $core_margin_x
@@ -83,14 +66,24 @@ set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 
+set cell_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $sram_master} {
+    lappend srams $inst
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 make_kit_tracks
 
-puts [format "OUTLINE die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
-puts [format "OUTLINE cells %.0f um2, macros %.0f um2, utilization %.1f %%" \
-  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "OUTLINE die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height]
 
 # SRAM ROWS
 # Three rows of two at the west end. North row (R0) and middle row (MX) face
@@ -209,6 +202,21 @@ foreach y [list $north_y $middle_y $south_y] {
   create_blockage -soft -region [list [expr {$west_x + $sram_width}] $y $east_x [expr {$y + $sram_height}]]
 }
 create_blockage -soft -region [list $west_x [expr {$south_y + $sram_height}] [expr {$macro_east + $halo}] $middle_y]
+
+# UTILIZATION
+# Standard-cell area over the core less the SRAMs and their halos.
+set keepout_area 0.0
+foreach inst $srams {
+  set box [$inst getBBox]
+  set x0 [expr {max($core_x0, double([$box xMin]) / $dbu - $halo)}]
+  set y0 [expr {max($core_y0, double([$box yMin]) / $dbu - $halo)}]
+  set x1 [expr {min($core_x1, double([$box xMax]) / $dbu + $halo)}]
+  set y1 [expr {min($core_y1, double([$box yMax]) / $dbu + $halo)}]
+  set keepout_area [expr {$keepout_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set free_area [expr {$core_width * $core_height - $keepout_area}]
+puts [format "OUTLINE cells %.0f um2 in %.0f um2 beside the SRAMs (%.0f um2 with halos), utilization %.1f %%" \
+  $cell_area $free_area $keepout_area [expr {100.0 * $cell_area / $free_area}]]
 
 # PINS
 # Along the south edge under the logic column, west to east in the order of

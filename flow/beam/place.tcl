@@ -154,7 +154,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 puts "SCAN $chain_count chains of $chain_lengths flops"
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density $density
+# Routability-driven as well: at 63% the bands' horizontal layers overflowed
+# at global route under the SRAM pin rows, while Metal2 and Metal4 had three
+# quarters of their tracks free.
+global_placement -timing_driven -routability_driven -density $density
 
 foreach flop $capture_flops {
   $flop setPlacementStatus PLACED

@@ -39,9 +39,11 @@ puts "PORT DIODES $diode_count"
 # GLOBAL ROUTE
 # Metal2 keeps most of its tracks, because vertical wires between the bands
 # can only pass the SRAM rows in the column gap. TopMetal1 and Metal4 get no
-# cut, since the straps already take their share of TopMetal1.
+# cut, since the straps already take their share of TopMetal1. Metal3 is the
+# bands' main horizontal layer, and at 63% utilization half its tracks left
+# 110 overflowing edges there.
 set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.00
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.00
@@ -60,6 +62,18 @@ set congestion_report $reports/5_route_congestion.rpt
 file delete $congestion_report
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 
+# REPAIR ON GLOBAL ROUTES
+# Nets that cross an SRAM row detour around its blocked layers, which the
+# placement estimate does not see: the SRAM enables' nets came to 0.26 to
+# 0.52 pF and missed setup by 3 ns. They are buffered on the global routes,
+# and the design is routed afresh.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.10
+detailed_placement
+check_placement
+file delete $congestion_report
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion_report
 set overflow [overflow_edges $congestion_report]
 
 # ANTENNAS ON GLOBAL ROUTES

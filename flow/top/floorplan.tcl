@@ -44,8 +44,10 @@ foreach inst [$block getInsts] {
 puts "SCAN swapped $swapped flops"
 
 # OUTLINE
-# Two rows of two partitions with the arm between them. The arm's height comes
-# from the top's own cells and SRAMs at the same utilization as the partitions.
+# Two rows of two partitions with the arm between them. The die width follows
+# from the partitions, the channel and the margins, and the arm's height is
+# fixed at RTL freeze (Specification, Floorplan): at 79 rows the die stays
+# inside the chip floorplan's 7 mm2.
 set beam_master [$db findMaster xpic_beam]
 set beam_width [um [$beam_master getWidth]]
 set beam_height [um [$beam_master getHeight]]
@@ -54,7 +56,7 @@ set sram_width [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
 set sram_halo 10.0
 set beam_halo 10.0
-set arm_utilization 0.63
+set arm_rows 79
 
 set cell_area 0.0
 set sram_area 0.0
@@ -69,8 +71,7 @@ foreach inst [$block getInsts] {
 }
 
 set die_width [contract_die_width $beam_width]
-set arm_height [expr {($cell_area + $sram_area) / $arm_utilization / $die_width}]
-set arm_height [expr {ceil($arm_height / $row_height) * $row_height}]
+set arm_height [expr {$arm_rows * $row_height}]
 set arm_bottom $beam_height
 set arm_top [expr {$beam_height + $arm_height}]
 set die_height [expr {2 * $beam_height + $arm_height}]
@@ -112,13 +113,23 @@ foreach inst [get_cells -filter "ref_name == xpic_beam"] {
 }
 
 # ISOLATION SRAMS
-# No macro stands in the window around the channel, where the partitions'
-# ports meet. One SRAM lies west of it and two east, against the arm's north
-# edge with their pins facing down into the arm's logic.
-set window_width 800.0
+# No macro stands over the partitions' pin groups, where all their ports meet.
+# The window spans every partition signal pin with a halo's margin. One SRAM
+# lies west of it and two east, against the arm's north edge with their pins
+# facing down into the arm's logic.
+set pin_xs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "xpic_beam"} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$iterm getBBox]
+    lappend pin_xs [um [$box xMin]] [um [$box xMax]]
+  }
+}
 set centre_x [expr {$die_width / 2}]
-set window_west [expr {$centre_x - $window_width / 2}]
-set window_east [expr {$centre_x + $window_width / 2}]
+set window_west [expr {[tcl::mathfunc::min {*}$pin_xs] - $sram_halo}]
+set window_east [expr {[tcl::mathfunc::max {*}$pin_xs] + $sram_halo}]
+puts [format "WINDOW %.2f to %.2f um, %.2f um wide" $window_west $window_east [expr {$window_east - $window_west}]]
 set sram_y [expr {$core_inset + floor(($arm_top - $sram_halo - $sram_height - $core_inset) / $row_height) * $row_height}]
 set sram_step [expr {ceil(($sram_width + 2 * $sram_halo) / $site_width) * $site_width}]
 set first_east [expr {ceil(($window_east + $sram_halo) / $site_width) * $site_width}]

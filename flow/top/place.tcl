@@ -37,7 +37,24 @@ foreach port [get_ports rtr_*] {
 puts "REGION $output_registers output registers in the east [format %.0f $east_end_width] um of the arm"
 
 # FIRST PLACEMENT
-set density 0.70
+# The rows are already cut around the partitions and the SRAM halos, so their
+# area is the arm's free area. The target density keeps a margin above the
+# cells' share of it for the buffers that repair adds.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set arm_utilization [expr {$cell_area / $row_area}]
+set density [expr {max(0.70, min(0.95, $arm_utilization + 0.08))}]
+puts [format "ARM cells %.1f%% of the rows, placement density %.2f" [expr {100 * $arm_utilization}] $density]
 global_placement -density $density
 
 # CAPTURE FLOPS

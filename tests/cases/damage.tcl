@@ -171,7 +171,7 @@ switch $::env(CASE) {
     $flop setLocation [expr {[$box xMin] - [um 20]}] [expr {[$box yMin] + [um 20]}]
   }
   keepout_window {
-    move_by [unfix [inst {u_iso.g_sram\[0\].u_sram.u_macro}]] 300 0
+    move_by [unfix [inst {u_iso.g_sram\[0\].u_sram.u_macro}]] 500 0
   }
   channel {
     move_by [unfix [inst u_beam2]] 10 0

@@ -93,6 +93,15 @@ for index, name in enumerate(flops):
     row = 1 + index // 4
     components.append(f"    - {name} {flop} + PLACED ( {740160 + (index % 4) * flop_step} {7560 + row_height * row} ) {orientation(row)} ;")
 
+# Logic cells fill the rows east of the SRAM and above it to about 63% of
+# the core less the SRAM and its keep-out.
+logic = "sg13g2_mux4_1"
+logic_step = 10080
+logic_places = [(718080 + column * logic_step, row) for row in range(5, 39) for column in range(12)]
+logic_places += [(4800 + column * logic_step, row) for row in range(39, 45) for column in range(65)]
+for index, (x, row) in enumerate(logic_places):
+    components.append(f"    - u_fir.mix\\[{index}\\] {logic} + PLACED ( {x} {7560 + row_height * row} ) {orientation(row)} ;")
+
 ports = [("clk", "INPUT", "CLOCK"), ("rst_n", "INPUT", "SIGNAL"), ("test_mode", "INPUT", "SIGNAL"),
          ("scan_en", "INPUT", "SIGNAL"), ("in_valid", "INPUT", "SIGNAL"), ("out_valid", "OUTPUT", "SIGNAL")]
 ports += [(f"scan_in[{chain}]", "INPUT", "SIGNAL") for chain in chains]
