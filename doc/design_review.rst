@@ -230,3 +230,62 @@ checked against the same kinds of case.
      - ``u_mbist`` keeps the stream closed until ``mbist_en`` falls, and the
        SRAMs are initialized again then.
      - ``xpic_tb`` ``+test=init_bist``
+
+Outline at RTL freeze
+---------------------
+
+The change of utilization to standard-cell placement density was reviewed in
+the same way, with the first full pass's measured figures. The reading itself,
+the partition's area lock, routing blockage, edge pin pitch, and clock and
+timing were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-9
+     - With a die about 3.47 mm wide and a 0.8 mm macro-free window centred
+       on the channel, each side of the arm has about 1.31 mm, and two iso
+       SRAMs with halos need 1.45 mm.
+     - high
+     - The window spans only the partitions' pin groups with a 10 um margin
+       (549.64 um), one SRAM west of it and two east, in one row.
+     - T-O1 (window and SRAM places at the first placement); the floorplan
+       check's window rule, not yet run on a landed layout of the frozen
+       outline
+   * - DR-10
+     - The partition's drop was 0.592% of a 0.64% share. The same power in
+       24% less placeable area raises it to about 0.67 to 0.78%.
+     - high
+     - The split moves to 0.72% for the partition and 0.88% for the top at
+       peak power (0.9% and 1.1% at 1.25 times).
+     - partition IR in both placements and the top IR on the frozen outline,
+       not yet run (the partition does not route yet, O-3)
+   * - DR-11
+     - Current density was 64% of the limit. Where nearby cells set it
+       (Metal1 rails, Via1 to Via4, Metal5 in the bands) it rises about 1.32
+       times, to about 84%.
+     - medium
+     - Via arrays and Metal5 sized for 1.32 times the current in the cell
+       regions, and the current-density script reports the worst strap and
+       via per layer.
+     - the current-density script on the frozen outline, not yet run
+   * - DR-12
+     - A partition at its lock (1,460,000 um2) with a 0.30 mm arm gives a
+       7.02 mm2 die, over the top's lock.
+     - medium
+     - Partition core and die fixed at 1685.76 x 842.94 and 1695.36 x
+       858.06 um, the arm at 79 rows (298.62 um), 6.993 mm2.
+     - T-O1; the goals on ``die_area_um2`` at both levels
+
+The first placement on the frozen outline found one more case. The top's own
+cells come to 539,359 um2 with scan flops, not the 0.31 mm2 of the estimate,
+so at 79 rows they fill 91% of the arm's rows, and an arm sized from its
+content at 63% (about 374 um) gives a 7.26 mm2 die. The 79-row arm placed and
+globally routed without overflow (T-O1). Whether it closes timing after the
+tree is open.

@@ -427,38 +427,58 @@ Floorplan
 Area
 ~~~~
 
-Utilization is (standard cells + macros) / core area, measured by the
-project's own script on the placed design. A partition is sized at 63%, so
+Utilization is the standard-cell placement density: the standard-cell area
+of the synthesized netlist, scan flops included, over the core area less the
+SRAMs and their halos. A partition is sized at 63%. This is the reading under
+which the specification's own estimate holds (28,000 cells and six 0.07 mm2
+macros in 1.25 mm2 imply about 18.7 um2 a cell, against 17.0 um2 measured),
+and the only one that meets both 63% and the 7 mm2 allowance. The first
+layouts used (cells + macros) / core, which left the cells at about 45% in
+the space that the SRAMs leave and gave an 8.23 mm2 die.
 
-  A_core = (A_cells + A_macros) / 0.63
+The outline was fixed at RTL freeze from the synthesized figures of the
+frozen RTL, and stands in the floorplan scripts as fixed numbers.
 
-.. list-table:: Partition area estimate
+.. list-table:: Partition outline at RTL freeze
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 60 40
 
    * - item
-     - count
-     - area
-   * - SRAM, 702.83 x 136.97 um
-     - 6
-     - 0.578 mm2
-   * - scan flop, 63.5 um2 (``sg13g2_sdfrbpq_1``)
-     - 3,800
-     - 0.241 mm2
-   * - other cells, about 9 um2
-     - 24,000
-     - 0.216 mm2
-   * - placed
-     -
-     - 1.035 mm2
-   * - core at 63%
-     -
-     - 1.64 mm2
+     - figure
+   * - cells at synthesis, scan flops included (27,248 cells)
+     - 464,468 um2
+   * - cells at 63%
+     - 737,251 um2
+   * - six SRAMs, 702.83 x 136.97 um
+     - 577,600 um2
+   * - their 10 um halos (three rows of two, middle and south rows back to back)
+     - about 103,200 um2
+   * - core on the row (3.78 um) and site (0.48 um) grid
+     - 1685.76 x 842.94 um
+   * - die, with margins of 10 sites and 2 rows
+     - 1695.36 x 858.06 um = 1,454,721 um2
 
-The estimate is replaced by the cell area of the first synthesis, and the
-outline is fixed at RTL freeze. The width follows from two SRAMs side by side
-with their halos (about 1.45 mm) and the 0.35 mm logic column. We plan
-1.86 x 0.89 mm (1.65 mm2, about 2:1).
+The SRAM rows at the west end are two SRAMs wide (1,425.66 um with their
+gap). That leaves a logic column of about 240 um at the east end, and bands of
+about 186 um between the rows. Where an SRAM meets the core's edge its halo
+lies partly outside the core, so the floorplan measures 61.5% on the placed
+core (the halos inside the core come to 88,259 um2).
+
+The die is ``Wd = 2 Wp + C + 2 a`` wide, with ``Wp`` the partition width,
+``C`` the 39.84 um channel and ``a`` the 20.16 um margin on each side, that is
+3,470.88 um. It is ``Hd = 2 Hp + H_arm`` tall. The arm holds the top's own
+cells and the row of three iso SRAMs with their halos (0.319 mm2). The top's
+own cells come to 539,359 um2 at the floorplan with scan flops, against the
+0.31 mm2 of the plan's estimate, so the arm cannot be sized from its content
+at 63% inside the allowance: that takes about 99 rows (374 um) and a 7.26 mm2
+die. At 7 mm2 the arm can be at most 300.6 um tall. At 79 rows (298.62 um)
+the die is 3470.88 x 2014.74 um (6.993 mm2), with the top's cells at about
+91% of the arm's rows.
+
+The layouts in this repository still carry the first outline (partition
+1832.64 x 922.32 um, die 3745.44 x 2196.18 um, 8.23 mm2). The frozen outline
+has been placed at both levels, and the partition does not yet pass global
+routing (run records, Outline at RTL freeze).
 
 Partition
 ~~~~~~~~~
@@ -472,8 +492,9 @@ the east end.
   back with the middle row.
 - The history SRAM and the fifth tap SRAM are in the south row, next to the
   inputs.
-- A logic column about 0.35 mm wide at the east end joins the two bands and
-  holds the multiplier array, between the tap SRAMs and the ports.
+- A logic column at the east end joins the two bands and holds the
+  multiplier array, between the tap SRAMs and the ports (about 0.35 mm wide
+  on the first outline, about 0.24 mm on the frozen one).
 - Every SRAM has a halo of at least 10 um. Soft blockages keep the placer out
   of the gaps between SRAM rows that do not face a band. The macros block
   Metal1 to Metal4, and signals cross them on Metal5 and TopMetal1.
@@ -508,26 +529,15 @@ Top
 - The arm runs west to east with the data. The ``chn_*`` port registers and
   ``u_align`` are at the west end, ``u_iso``, ``u_ring`` and ``u_mbist`` at the
   center, and the ``rtr_*`` port registers at the east end.
-- No macro stands within a window of about 0.8 mm around the channel at the
-  arm's center, where the partition ports meet. The three iso SRAMs stand in
-  one row, one west and two east of that window, pins facing the arm's logic.
+- No macro stands over the four partitions' pin groups at the arm's center,
+  where all their ports meet. On the first outline the window is 0.8 mm wide
+  around the channel. On the frozen outline two iso SRAMs no longer fit east
+  of a centred 0.8 mm window, so the window spans every partition signal and
+  clock pin with a 10 um margin (549.64 um). The three iso SRAMs stand in one
+  row, one west and two east of that window, pins facing the arm's logic.
 - ``chn_*``, ``test_mode``, ``scan_en`` and ``scan_in`` are on the west edge,
   ``rtr_*`` and ``scan_out`` on the east edge. ``clk``, ``ring_clk``, the
   resets, ``ring_*`` and ``mbist_*`` are on the south edge at the channel.
-
-The die is ``Wd = 2 Wp + C + 2 a`` wide, with ``Wp`` the partition width,
-``C`` the channel and ``a`` the margin on each side, and ``Hd = 2 Hp + H_arm``
-tall. The arm holds the iso SRAM row with its halos (0.157 mm) and a band of
-about 0.1 mm of logic, about 0.26 mm. With the partitions at the die edges
-that gives 3.76 x 2.04 mm, or 7.7 mm2. The top's own 0.59 mm2 (3 SRAMs and
-about 24,000 cells) fills about 56% of the arm and channel.
-
-The estimate is about 10% over the 7 mm2 allowance. The SRAM explains most of
-it, because the kit's macro is 0.0963 mm2 against the 0.07 mm2 of the
-specification's estimate. That alone adds 24 x 0.026 / 0.63 = 1.0 mm2 to the
-four partitions, and the large scan flops add most of the rest. We do not cut
-function to meet the allowance. The die area is tracked as an open item with
-this cause (Integration notes, Open items).
 
 Power grid
 ----------
@@ -582,15 +592,18 @@ workload, which is what sign-off runs. The levels' drops add, and we share the
      - at 1.25x peak
    * - ``xpic_top``
      - feed points to the partitions' TopMetal1
-     - 0.96%
-     - 1.2%
+     - 0.88%
+     - 1.1%
    * - ``xpic_beam``
      - TopMetal1 to the cells
-     - 0.64%
-     - 0.8%
+     - 0.72%
+     - 0.9%
 
 The top takes the larger share because its straps carry the current of two
-partitions and the arm over half the die height.
+partitions and the arm over half the die height. The split was 0.96% and
+0.64% until the outline shrank at RTL freeze. The partition then holds the
+same power in about 24% less placeable area, and its drop rises by 1.13 to
+1.32 times, while the top's straps get shorter.
 
 - The top's IR run takes the ten feed points per rail as its sources, not the
   whole straps.

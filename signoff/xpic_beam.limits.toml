@@ -3,7 +3,7 @@ kit = "ihp-sg13g2"
 cells = 56000                  # twice the 28,000-cell estimate of one beam partition
 
 [limits]
-ir_drop_pct = 0.64             # the partition's share of 2% per rail at 1.25 times peak power
+ir_drop_pct = 0.72             # the partition's share of 1.6% per rail at peak power (2% at 1.25 times)
 
 [routing]
 top_layer = "TopMetal1"
@@ -23,3 +23,10 @@ name = ["clk"]
 modes = ["func", "mbist"]
 period_ns = 6.25
 uncertainty_ns = [0.05, 0.19]
+
+# Outline fixed at RTL freeze from 63% standard-cell utilization: 464,468 um2
+# of cells at synthesis over the core less the six SRAMs and their 10 um
+# halos (737,251 + 577,600 + 103,176 um2), plus the core margin.
+[[goal]]
+figure = "die_area_um2"
+max = 1460000
