@@ -437,7 +437,8 @@ layouts used (cells + macros) / core, which left the cells at about 45% in
 the space that the SRAMs leave and gave an 8.23 mm2 die.
 
 The outline was fixed at RTL freeze from the synthesized figures of the
-frozen RTL, and stands in the floorplan scripts as fixed numbers.
+frozen RTL. It is meant to stand in the floorplan scripts as fixed numbers,
+no longer derived from each netlist.
 
 .. list-table:: Partition outline at RTL freeze
    :header-rows: 1
