@@ -290,6 +290,11 @@ outcome of each reset alone and each reset's minimum
 length are given in Interface (Resets). ``test_mode`` holds every synchronized
 reset inactive.
 
+Every flop with a reset takes its reset value while its synchronized reset is
+low, whether or not its clock runs. The clock gates of the partition's status
+counters stay shut in reset, so ``sts_hazard_count`` and ``sts_drop_count``
+are cleared by the reset alone.
+
 Modes
 ~~~~~
 
@@ -760,6 +765,16 @@ On the netlists we run:
   (``rtr_valid``, ``rtr_frame``, ``ring_dout``, ``mbist_done`` and
   ``mbist_fail`` in the top, ``out_valid``, ``out_frame`` and ``sts_ready`` in
   the partition).
+
+The gate-level runs start every flop, latch and memory word at random or at
+all ones, in two states. Inside the top's netlists the partitions run as RTL,
+and there a flop on an asynchronous reset is cleared only at an edge of its
+clock or of its reset. A partition's reset synchronizer can start low and
+never fall, and the shut clock gate of a status counter gives no edge either,
+so the counter would keep its start value. The top testbench therefore
+releases ``rst_n`` for two ``clk`` edges after the power-up reset and asserts
+it once more for its minimum length, and every synchronized reset falls at
+least once before a run is judged.
 
 Sign-off is the ``signoff`` command, configured in ``signoff/`` for
 ``xpic_beam`` and ``xpic_top`` with the specification's limits. ``make

@@ -1659,6 +1659,17 @@ module xpic_tb;
     ring_rst_n = 1'b1;
     #(rst_min_ns);
     rst_n = 1'b1;
+
+    // A partition's synchronized reset can start low and then never fall,
+    // and a two-state simulation then leaves a register on a clock gate that
+    // stays shut in reset at its start value. Two clk edges release every
+    // clk-domain synchronizer, so the second rst_n reaches every register
+    // with an edge.
+    repeat (2) @(posedge clk);
+    #1.0;
+    rst_n = 1'b0;
+    #(rst_min_ns);
+    rst_n = 1'b1;
     wait_cycles(4);
     x_checks = 1'b1;
     @(negedge ring_clk);
