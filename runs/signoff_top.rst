@@ -111,3 +111,46 @@ Register 0x16 is beam 2's drop count (``beam_drop[47:32]`` in the ring's
 register file). The count comes from the partition's ``sts_drop_count``, so
 some part of that path keeps a value from the random start that the RTL runs
 do not show. The cause is not found yet; the item stays pending.
+
+Gate-level runs after W-9
+-------------------------
+
+A probe bound into the bench on W-9's synthesized netlist showed the cause.
+The partitions run as RTL inside the top's netlists. From the second seed
+beam 2 starts with ``u_reset_sync.release_q`` at 0, so its ``rst_sync_n`` is
+low from time zero and never falls when ``rst_n`` does. The drop counter's
+clock gate starts shut (latch state 0) and ``drop_p`` and ``count_clear`` are
+low in reset, so ``drop_gclk`` never rises. The counter therefore saw no edge
+of its clock or its reset and kept its start value to the end:
+
+::
+
+   t=0 ns       beam2 release_q=0 rst_sync_n=0 drop_count=02bf hazard_count=adfc
+   t=1 ns       rst_n falls (no edge on beam 2's rst_sync_n)
+   t=315.6 ns   beam2 rst_sync_n rises, drop_count=02bf
+   t=75604.6 ns MISMATCH hazard: register 0x16 reads 000002bf, expected 00000000
+
+The hazard counter of the same beam started with its gate latch at 1, got a
+clock edge in reset and was cleared. In silicon the flops' reset is
+level-sensitive and clears both counters, so the RTL stays as it is. The
+testbench now releases ``rst_n`` for two ``clk`` edges after the power-up
+reset and asserts it again for its minimum length, and beam 2's counter
+clears at the second fall (t=316.6 ns). Sign-off's gate-level runs alone, on
+W-9's netlists of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (W-9)
+     - after
+   * - ``xpic_top``
+     - 10 of 24 items, 41 of 48 runs on each netlist
+     - 24 of 24 items, 48 of 48 runs on each netlist
+   * - ``xpic_beam``
+     - 20 of 20 items (W-7)
+     - 20 of 20 items, 40 of 40 runs on each netlist
+
+The RTL benches of both levels pass, and so do the top's ``design`` and
+``bench`` checks. The whole run of the top has not been repeated, so the top
+is not signed off yet.
