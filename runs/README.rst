@@ -62,6 +62,15 @@ named by their folder under the cache, committed states by their commit.
      -
      -
      -
+   * - F-4
+     - xpic_beam
+     - d94e2f3, scratch mutant copies
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
    * - T-1
      - flat
      - scratch views, 23:09
@@ -226,7 +235,7 @@ named by their folder under the cache, committed states by their commit.
      - 29 passed, gatesim 10 of 24
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
-F-2), flat_timing.rst (T-1), power.rst (I-1), dft.rst (D-1),
+F-2, F-3, F-4), flat_timing.rst (T-1), power.rst (I-1), dft.rst (D-1),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
 (E-1), signoff_top.rst (W-3, W-6, W-8, W-9). The routed top is xpic_top_routed.png, its
 arm xpic_top_routed_arm.png, and the routed partition xpic_beam_routed.png.
