@@ -233,11 +233,48 @@ named by their folder under the cache, committed states by their commit.
      -
      - 0
      - 29 passed, gatesim 10 of 24
+   * - O-1
+     - xpic_beam
+     - bcd5fc4 (outline branch), build nb/
+     - global route
+     - +0.419 after the tree, -2.955 on global routes
+     - +0.100
+     - 155 edges
+     -
+     - 1,454,721 um2 die, 61.5%
+   * - O-2
+     - xpic_beam
+     - bcd5fc4, nb/
+     - global route
+     - -3.144
+     - -0.062
+     - 10 edges
+     -
+     - 1,454,721 um2
+   * - O-3
+     - xpic_beam
+     - bcd5fc4, nb/
+     - global route after repair
+     - -1.592
+     - -0.027
+     - 6 edges
+     -
+     - 1,454,721 um2
+   * - T-O1
+     - xpic_top
+     - bcd5fc4, nb/
+     - placement, global route probe
+     - +0.037 placed, -0.543 on global routes (ideal clocks)
+     -
+     - 0
+     -
+     - 6,992,969 um2 die, arm rows 91%
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
 F-2, F-3, F-4), flat_timing.rst (T-1), power.rst (I-1), dft.rst (D-1),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
-(E-1), signoff_top.rst (W-3, W-6, W-8, W-9). The routed top is xpic_top_routed.png, its
+(E-1), signoff_top.rst (W-3, W-6, W-8, W-9), outline.rst (O-1 to O-3,
+T-O1). The routed top is xpic_top_routed.png, its
 arm xpic_top_routed_arm.png, and the routed partition xpic_beam_routed.png.
 signoff.csv holds the figures of the last recorded whole run of each level,
 which the sign-off's record check compares against.

@@ -4,8 +4,8 @@ Outline at RTL freeze
 The outline was fixed at RTL freeze at 63% standard-cell utilization
 (Specification, Area). These runs took both levels onto it with the frozen
 RTL (66c557b) and judged them at placement and global route. The flow changes
-they used are not in this landing, because the partition does not yet pass
-global routing. They are described with each run.
+they used are kept apart from the main line as commit bcd5fc4, because the
+partition does not yet pass global routing. They are described with each run.
 
 O-1: partition placed on the frozen outline
 -------------------------------------------
