@@ -57,7 +57,10 @@ The worst path now runs from ``u_upd.g_old[9].neg_q[5]`` to
 ``u_upd.wr_data[157]``, through an ``inv_4`` driving 0.605 pF and a
 ``nor2_2`` driving 0.388 pF. The update logic spreads over both bands, so its
 nets cross the SRAM rows, where Metal1 to Metal4 are blocked and only the
-20 um column gap and the layers above remain. The flow's gate (at most a tenth
+20 um column gap and the layers above remain. The ``inv_4``'s net, for
+example, runs from (521, 533) um in the north band to loads at (521, 525)
+and (538, 178) um in the south band, across the middle and the south SRAM
+rows 190 um west of the column gap. The flow's gate (at most a tenth
 of the period on global routes) stops the run there. The cause is placement:
 the placer measures these nets straight through the SRAMs. The next attempt
 keeps ``u_upd`` and ``u_fir`` out of the far ends of the bands.
