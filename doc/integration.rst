@@ -10,7 +10,10 @@ of it. Ports, registers and the ring protocol are specified in Interface.
 Deliverables
 ------------
 
-The Makefile builds every view from a checkout of the repository.
+The Makefile builds every view from a checkout of the repository, and
+``make handoff`` collects them in one folder, ``build/handoff``, with a README
+that lists each file's checksum and the SRAM model behind each timing corner.
+``make handoff-check`` reads the folder back as an integrator would.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +27,11 @@ The Makefile builds every view from a checkout of the repository.
      - abstract of ``xpic_top`` with its outline, pins, TopMetal2 supply straps
        and obstructions on every signal layer
    * - Liberty
-     - timing model of ``xpic_top`` at ``slow_1p08V_125C`` and at
-       ``fast_1p32V_m40C``
+     - timing model of ``xpic_top`` at ``slow_1p08V_125C``,
+       ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
    * - netlist
-     - final Verilog netlists of ``xpic_top`` and ``xpic_beam``
+     - final Verilog netlists of ``xpic_top`` and ``xpic_beam``, with and
+       without supply connections
    * - SPEF
      - parasitics of both levels at each corner, from OpenROAD's extraction
        of the final layout

@@ -1,0 +1,16 @@
+set design $::env(DESIGN)
+read_db $::env(BUILD_DIR)/6_final.odb
+
+# The fillers hold no devices and are left out, as in the netlist without
+# supplies.
+write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $::env(NETLIST_FILE)
+
+set channel [open $::env(NETLIST_FILE)]
+set text [read $channel]
+close $channel
+foreach supply {VDD VSS} {
+  if {![regexp "\\m$supply\\M" $text]} {
+    error "$::env(NETLIST_FILE) has no $supply connection"
+  }
+}
+puts "NETLIST $::env(NETLIST_FILE) of $design with supplies"
