@@ -245,3 +245,6 @@ ci-floorplan-xpic_top:
 
 ci-equiv-%:
 	$(MAKE) --no-print-directory $*-equiv-final LAYOUT_DEF=$(call last_def,$*)
+
+# HAND-OFF VIEWS
+include handoff.mk
