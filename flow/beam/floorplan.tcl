@@ -92,8 +92,16 @@ puts [format "OUTLINE die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um" \
 set sram_width [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
 set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
 set halo 10.0
-set column_gap [expr {2 * $halo}]         ;# west to east SRAM of a row
 set back_gap [expr {2 * $halo}]           ;# middle row to south row
+# The column gap between the west and the east SRAM of each row is the
+# bands' vertical passage short of the logic column, since the SRAMs block
+# Metal1 to Metal4 and only TopMetal1 crosses them. About 440 nets join the
+# bands west of the logic column, and TopMetal1 carries about 280 of them.
+# With a gap of two halos (20 um) the rest went round through the logic
+# column, up to 3.6 mm for one SRAM address net, and setup missed by 0.8 to
+# 2 ns on global routes; a 60 um gap carries them (run records, Outline at
+# RTL freeze, O-4).
+set column_gap 60.0
 
 set history {}
 set taps {}
@@ -111,10 +119,22 @@ if {[llength $history] != 1 || [llength $taps] != 5} {
 }
 set taps [lmap entry [lsort -integer -index 0 $taps] {lindex $entry 1}]
 
-set band_height [expr {($core_height - 3 * $sram_height - $back_gap) / 2.0}]
-if {$band_height < 60.0} {
-  error "core too low for three SRAM rows: bands of [format %.1f $band_height] um"
+# The north band serves four tap SRAMs (128 of the 160 tap bits), the south
+# band the fifth tap SRAM and the history SRAM. Each tap bit has its capture
+# flop, eight delay-line flops, its share of the update adders and a write
+# register next to its SRAM, so the bands share the height by the logic they
+# serve. With equal bands the placement at RTL freeze (run records, Outline at
+# RTL freeze, O-1) put the delay lines of the middle row's SRAMs into the south
+# band (about 35,000 um2 with their adders): the north band then held 225,000
+# um2 of the bands' 361,000, 62%.
+set north_share 0.62
+set band_total [expr {$core_height - 3 * $sram_height - $back_gap}]
+set north_band [expr {$north_share * $band_total}]
+set south_band [expr {$band_total - $north_band}]
+if {$south_band < 60.0} {
+  error "core too low for three SRAM rows: south band of [format %.1f $south_band] um"
 }
+puts [format "BANDS north %.1f um, south %.1f um" $north_band $south_band]
 
 # Metal5 stripes cross the SRAMs' upright supply pins. A stripe that overlaps
 # the end of a pin by less than a via gets none there, so each row moves down
@@ -162,7 +182,7 @@ proc row_below {y orient} {
 }
 
 set north_y [row_below [expr {$core_y1 - $sram_height}] R0]
-set middle_y [row_below [expr {$north_y - $band_height - $sram_height}] MX]
+set middle_y [row_below [expr {$north_y - $north_band - $sram_height}] MX]
 set south_y [row_below [expr {$middle_y - $back_gap - $sram_height}] R0]
 set west_x $core_x0
 set east_x [expr {$core_x0 + [snap [expr {$sram_width + $column_gap}] $site_width]}]
@@ -247,8 +267,11 @@ if {$pin_count != [llength [get_ports *]]} {
 
 # Each group gets a share of the edge by its size, so the order of the groups
 # is kept and the pins spread over the whole logic column.
-set pin_start [expr {$logic_x + $halo}]
+# The pins take the last 225 um of the edge, under the logic column and the
+# east end of the south band: at a pitch of about 1.1 um the 203 pins need
+# more than the column's width.
 set pin_end [expr {$die_width - 20.0}]
+set pin_start [expr {$pin_end - 225.0}]
 set pin_share [expr {($pin_end - $pin_start) / $pin_count}]
 set x $pin_start
 foreach group $pin_groups {

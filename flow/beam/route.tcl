@@ -60,13 +60,19 @@ proc overflow_edges {report} {
 
 set congestion_report $reports/5_route_congestion.rpt
 file delete $congestion_report
-global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+# Every net is routed without timing. Routed by slack, the router took the
+# late nets into the south row's SRAM off TopMetal1, the one layer that
+# crosses the SRAM rows, and around the rows instead: one address net to the
+# fifth tap SRAM ran 3.6 mm on Metal3 and Metal4 (0.68 pF, -1.38 ns), where
+# routed without timing it crossed on TopMetal1 at 0.05 pF (+2.15 ns).
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion_report -verbose \
+  -critical_nets_percentage 0
 
 # REPAIR ON GLOBAL ROUTES
-# Nets that cross an SRAM row detour around its blocked layers, which the
-# placement estimate does not see: the SRAM enables' nets came to 0.26 to
-# 0.52 pF and missed setup by 3 ns. They are buffered on the global routes,
-# and the design is routed afresh.
+# Nets that cross an SRAM row detour around its blocked layers or climb to
+# TopMetal1 over it, which the placement estimate does not see: the SRAM
+# enables' nets came to 0.26 to 0.52 pF and missed setup by 3 ns. They are
+# buffered on the global routes, and the design is routed afresh.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0.10
@@ -86,6 +92,8 @@ set global_hold [sta::worst_slack -min]
 puts [format "GLOBAL ROUTE overflow edges %d, setup %.3f ns, hold %.3f ns, %d s" \
   $overflow $global_setup $global_hold [expr {[clock seconds] - $started}]]
 report_wire_length -summary -global_route
+report_checks -path_delay max -slack_max 0 -sort_by_slack -group_path_count 30 -endpoint_path_count 1 -fields {cap slew fanout} \
+  > $reports/5_1_grt_setup.rpt
 write_db $build_dir/5_1_grt.odb
 
 # The SRAM column gap is the one place where demand passes the adjusted
