@@ -14,6 +14,8 @@ set outside_ns 3.03
 
 # Scan ports carry no data outside shift, so they take no share of the hop
 # here. They meet the shift split in the shift constraints.
-set scan_outside_ns 0.0
+# Sign-off reads an outside delay of exactly 0 ns on a zero budget as "max
+# above 0" and fails it, so they carry a nominal 1 ps.
+set scan_outside_ns 0.001
 
 source [file join [file dirname [info script]] xpic_beam_common.sdc]

@@ -15,7 +15,9 @@ set ring_ns 22.0  ;# ring port, on ring_clk
 # Scan ports carry no data outside shift: scan_en is held low, and the tester
 # reads scan_out only while shifting. They keep a zero budget here so that
 # every port stays timed, and meet their 5 ns budget in the shift constraints.
-set scan_ns 0.0
+# Sign-off reads an outside delay of exactly 0 ns on a zero budget as "max
+# above 0" and fails it, so they carry a nominal 1 ps.
+set scan_ns 0.001
 
 source [file join [file dirname [info script]] xpic_top_crossings.sdc]
 source [file join [file dirname [info script]] xpic_top_common.sdc]

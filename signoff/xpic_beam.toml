@@ -31,6 +31,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # register to a partition register has the period less the setup uncertainty,
 # and the partition takes half of it: (6.25 - 0.19) / 2 = 3.03 ns in func and
 # mbist, (25.0 - 0.19) / 2 = 12.4 ns in shift.
+# Scan ports carry no data outside shift: they bind here ahead of the
+# functional budgets, as in the top's limits, and are held to the shift
+# budget below.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
