@@ -463,9 +463,12 @@ frozen RTL, and stands in the floorplan scripts as fixed numbers.
    * - die, with margins of 10 sites and 2 rows
      - 1695.36 x 858.06 um = 1,454,721 um2
 
-The SRAM rows at the west end are two SRAMs wide (1,425.66 um with their
-gap). That leaves a logic column of about 240 um at the east end, and bands of
-about 186 um between the rows. Where an SRAM meets the core's edge its halo
+The SRAM rows at the west end are two SRAMs wide with a 60 um column gap
+between them (1,465.66 um). That leaves a logic column of about 210 um at the
+east end. The two bands share 412 um of height by the logic they serve: the
+north band, which faces four tap SRAMs, gets 62% (255.5 um between the SRAM
+rows, halos included), and the south band, which faces the fifth tap SRAM and
+the history SRAM, 38% (156.6 um). Where an SRAM meets the core's edge its halo
 lies partly outside the core, so the floorplan measures 61.5% on the placed
 core (the halos inside the core come to 88,259 um2).
 
@@ -475,12 +478,12 @@ The die is ``Wd = 2 Wp + C + 2 a`` wide, with ``Wp`` the partition width,
 cells and the row of three iso SRAMs with their halos (0.319 mm2). The top's
 own cells come to 539,359 um2 at the floorplan with scan flops, against the
 0.31 mm2 of the plan's estimate, so the arm cannot be sized from its content
-at 63% inside the allowance: that takes about 99 rows (374 um) and a 7.26 mm2
-die. At 7 mm2 the arm can be at most 300.6 um tall. We fix it at 79 rows
-(298.62 um), which gives a 3470.88 x 2014.74 um die (6.993 mm2) with the top's
-cells at about 91% of the arm's rows. Whether that density places, routes and
-closes timing is judged at the first placement and global route (run
-records, Floorplan on the frozen outline).
+at 63% inside the allowance. At 7 mm2 the arm can be at most 300.6 um tall:
+at 79 rows (298.62 um, a 6.993 mm2 die) the top's cells fill 91% of the arm's
+rows, and the layout did not take the repairs of global routing (run records,
+Outline at RTL freeze, T-O2). The arm is therefore sized from its content at
+about 63%: 99 rows (374.22 um), a 3470.88 x 2090.34 um die of 7.255 mm2, 3.6%
+over the chip floorplan's allowance. That miss is open (README, Status).
 
 Partition
 ~~~~~~~~~
@@ -494,8 +497,13 @@ the east end.
   back with the middle row.
 - The history SRAM and the fifth tap SRAM are in the south row, next to the
   inputs.
-- A logic column about 0.24 mm wide at the east end joins the two bands and
-  holds the multiplier array, between the tap SRAMs and the ports.
+- A 60 um column gap between the west and the east SRAM of each row lets
+  wires pass between the bands west of the logic column; over the SRAMs only
+  TopMetal1 crosses.
+- A logic column about 0.21 mm wide at the east end joins the two bands and
+  holds the multiplier array, between the tap SRAMs and the ports. The pins
+  take the last 225 um of the south edge, under the logic column and the east
+  end of the south band.
 - Every SRAM has a halo of at least 10 um. Soft blockages keep the placer out
   of the gaps between SRAM rows that do not face a band. The macros block
   Metal1 to Metal4, and signals cross them on Metal5 and TopMetal1.

@@ -46,8 +46,11 @@ puts "SCAN swapped $swapped flops"
 # OUTLINE
 # Two rows of two partitions with the arm between them. The die width follows
 # from the partitions, the channel and the margins, and the arm's height is
-# fixed at RTL freeze (Specification, Floorplan): at 79 rows the die stays
-# inside the chip floorplan's 7 mm2.
+# fixed at RTL freeze (Specification, Floorplan): 99 rows hold the top's own
+# cells at about 63% of the rows beside the three iso SRAMs. At 79 rows the die
+# stayed inside the chip floorplan's 7 mm2, but with the cells at 91% of the
+# rows the arm could not take the repairs of global routing (run records,
+# Outline at RTL freeze, T-O2).
 set beam_master [$db findMaster xpic_beam]
 set beam_width [um [$beam_master getWidth]]
 set beam_height [um [$beam_master getHeight]]
@@ -56,7 +59,7 @@ set sram_width [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
 set sram_halo 10.0
 set beam_halo 10.0
-set arm_rows 79
+set arm_rows 99
 
 set cell_area 0.0
 set sram_area 0.0
