@@ -4,7 +4,7 @@ BUILD := build
 LEVELS := xpic_beam xpic_top
 STAGES := synth floorplan place cts route eco final
 
-.PHONY: all bench sim early equiv equiv-final signoff clean FORCE $(STAGES) \
+.PHONY: all bench sim early equiv equiv-final signoff final-floorplan-xpic_beam final-floorplan-xpic_top clean FORCE $(STAGES) \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) bench sim early equiv equiv-final signoff,$(level)-$(stage)))
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -157,12 +157,27 @@ early: $(foreach level,$(LEVELS),$(level)-early)
 $(LEVELS:%=%-early): %-early: $(BUILD)/%/1_synth.v
 	$(call signoff_early,$*,$<)
 
-signoff: $(foreach level,$(LEVELS),$(level)-signoff)
+# make signoff rebuilds both levels to GDS and runs the sign-off command at
+# each level, the partition first, and every check of the project's own on
+# the final layouts. Every step runs, and it fails where any step fails.
+signoff_steps := $(LEVELS:%=%-signoff) flat dft power $(LEVELS:%=final-floorplan-%) ci-fourstate
+
+signoff:
+	@checks/steps.sh $(signoff_steps)
 
 $(LEVELS:%=%-signoff): %-signoff: $(BUILD)/%/6_final.odb
 	$(call signoff_full,$*)
 
 xpic_top-signoff: xpic_beam-signoff
+
+# Utilization, keep-outs, pin sides, channels, chain tracing and balance on
+# each level's final layout.
+final-floorplan-xpic_beam: $(BUILD)/xpic_beam/6_final.odb
+	LEVEL=xpic_beam DEF=$(BUILD)/xpic_beam/6_final.def openroad -exit -no_init checks/floorplan.tcl
+
+final-floorplan-xpic_top: $(BUILD)/xpic_top/6_final.odb
+	LEVEL=xpic_top DEF=$(BUILD)/xpic_top/6_final.def PARTITION_LEF=$(BUILD)/xpic_beam/xpic_beam.lef \
+	  PARTITION_CHAINS="$(partition_chains)" openroad -exit -no_init checks/floorplan.tcl
 
 # CHECKS ACROSS BOTH LEVELS
 # The scan shift and memory BIST runs simulate the final netlists. Flat
