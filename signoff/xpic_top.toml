@@ -1,6 +1,6 @@
 include = "signoff/xpic_top.limits.toml"
 design = "designs/xpic_top.json"
-patience = 3                   # 8.2 mm2 of flat layout for the decks and extraction
+patience = 3                   # 7.3 mm2 of flat layout for the decks and extraction
 
 # The extra rules of the kit's deck run on one core, over an hour at this
 # area. A release leaves them out above 10,000 cells, and so does this run.
@@ -83,7 +83,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # POWER
-# The ten feed points of each rail: both ends of its five TopMetal2 straps.
+# The ten feed points of each rail: both ends of its five TopMetal2 straps,
+# at the contract positions for the 3470.88 um die (flow/common/contract.tcl).
 [power]
-sources.VDD = [["TopMetal2", 280.91, 1], ["TopMetal2", 280.91, 2195.18], ["TopMetal2", 1030.00, 1], ["TopMetal2", 1030.00, 2195.18], ["TopMetal2", 1779.08, 1], ["TopMetal2", 1779.08, 2195.18], ["TopMetal2", 2528.17, 1], ["TopMetal2", 2528.17, 2195.18], ["TopMetal2", 3277.26, 1], ["TopMetal2", 3277.26, 2195.18]]
-sources.VSS = [["TopMetal2", 655.45, 1], ["TopMetal2", 655.45, 2195.18], ["TopMetal2", 1404.54, 1], ["TopMetal2", 1404.54, 2195.18], ["TopMetal2", 2153.63, 1], ["TopMetal2", 2153.63, 2195.18], ["TopMetal2", 2902.72, 1], ["TopMetal2", 2902.72, 2195.18], ["TopMetal2", 3651.80, 1], ["TopMetal2", 3651.80, 2195.18]]
+sources.VDD = [["TopMetal2", 260.32, 1], ["TopMetal2", 260.32, 2089.34], ["TopMetal2", 954.49, 1], ["TopMetal2", 954.49, 2089.34], ["TopMetal2", 1648.67, 1], ["TopMetal2", 1648.67, 2089.34], ["TopMetal2", 2342.84, 1], ["TopMetal2", 2342.84, 2089.34], ["TopMetal2", 3037.02, 1], ["TopMetal2", 3037.02, 2089.34]]
+sources.VSS = [["TopMetal2", 607.40, 1], ["TopMetal2", 607.40, 2089.34], ["TopMetal2", 1301.58, 1], ["TopMetal2", 1301.58, 2089.34], ["TopMetal2", 1995.76, 1], ["TopMetal2", 1995.76, 2089.34], ["TopMetal2", 2689.93, 1], ["TopMetal2", 2689.93, 2089.34], ["TopMetal2", 3384.11, 1], ["TopMetal2", 3384.11, 2089.34]]
