@@ -3,9 +3,9 @@ Outline at RTL freeze
 
 The outline was fixed at RTL freeze at 63% standard-cell utilization
 (Specification, Area). These runs took both levels onto it with the frozen
-RTL (66c557b) and judged them at placement and global route. The flow changes
-they used are kept apart from the main line as commit bcd5fc4, because the
-partition does not yet pass global routing. They are described with each run.
+RTL (66c557b) and judged them at placement and global route, then took both
+to GDS and sign-off. O-1 to O-3 and T-O1 ran on commit bcd5fc4; the later
+runs name their commits. The flow changes are described with each run.
 
 O-1: partition placed on the frozen outline
 -------------------------------------------
@@ -82,6 +82,104 @@ A global route of the placed top (no tree yet) gave no overflow, at 29.75% of
 the tracks, and -0.543 ns setup on ideal clocks. The top waits for the
 partition.
 
+O-4: bands sized by their logic, a wider column gap
+----------------------------------------------------
+
+Counting the placed flops of O-1 by the SRAM that their tap bits belong to
+showed the cause of the crossings. The north band faces four tap SRAMs (128
+of the 160 tap bits) and the south band one tap SRAM and the history SRAM,
+yet the bands were equally tall, so the delay lines of the middle row's two
+SRAMs (about 35,000 um2 with their adders) spilled into the south band. The
+floorplan now gives the north band 62% of the bands' height (255.5 against
+156.6 um, halos included), the share of the bands' logic that it held once
+those lines are counted where they belong. Placement then met setup on ideal
+clocks (+0.141 ns, was -0.441) and global routing missed by 0.834 ns with 15
+overflow edges.
+
+The remaining misses ran into the fifth tap SRAM: its address nets, late
+nets that the router had routed by slack, left TopMetal1, the one layer that
+crosses the SRAM rows, and went round through the logic column, 3.6 mm on
+Metal3 and Metal4 for one net (0.68 pF, -1.38 ns). Routed without timing,
+the same net crossed on TopMetal1 at 0.05 pF (+2.15 ns), so the flow's global
+routes now take no slack-driven layer choice. That alone gave -1.972 ns: the
+guides showed TopMetal1 over the SRAM rows carrying about 280 crossings, at
+its capacity, against about 440 nets that join the bands west of the logic
+column, and a 20 um column gap carrying about 70 more. The column gap went to
+60 um (the logic column to about 210 um, the pins to the last 225 um of the
+south edge so that they keep their pitch):
+
+::
+
+   GLOBAL ROUTE overflow edges 7, setup -0.561 ns, hold -0.115 ns
+   DETAILED ROUTE 0 violations, 61 s
+   ROUTE setup slow 0.003 ns (TNS 0.000), hold fast 0.116 ns (TNS 0.000)
+
+The final stage gave +0.053 ns setup and +0.111 ns hold (commit d3b4d7e).
+
+O-5: first partition sign-off on the frozen outline
+---------------------------------------------------
+
+The whole run of d3b4d7e passed 26 checks, routing among them (with the one
+net of the first outline still rerouted by the ECO). It failed ``sdc`` on the
+scan ports in func and mbist, ``goals`` because the die-area row of
+signoff/pending no longer had a miss under it (1,454,721 um2 against
+1,460,000), and ``record`` on the first outline's figures. The partition's
+configuration now binds ``scan_in*`` and ``scan_out*`` in func and mbist to a
+zero budget ahead of the functional entry, as the top's limits do. With an
+outside delay of exactly 0 ns sign-off still failed them ("max above 0"),
+which its help text does not lead one to expect ("-max at least the
+second"); at a nominal 1 ps the check passes 32 of 32 (commit f28a7cb). The
+die-area row and the old figures were taken out.
+
+T-O2: the top at 79 rows
+------------------------
+
+The 79-row arm (6.993 mm2) placed at -0.228 ns and left the clock-tree stage
+at -0.234 ns. Repair on global routes then filled the arm's rows to 93.9%,
+ended at -0.876 ns on the iso multipliers (``u_iso.in_y`` to
+``u_iso.prod_i``; RSZ-9960: the target was out of reach at that density), and
+legalization failed:
+
+::
+
+   [INFO DPL-0009] Utilization: 93.9%
+   [ERROR DPL-0036] Detailed placement failed, 322 sites short
+
+Rows in the 39.84 um channel between the partitions would have added about
+34,000 um2 of rows beside the partitions' pins, but the grid builder removed
+them (PDN-0253, 486 slivers of rows that no strap of full width reaches), and
+the run repeated T-O2 to the figure. Even with every row of the arm and the
+channel in use, the top's cells would sit at about 85% of the rows, the
+density at which this run failed; no further attempt inside 7 mm2 was found
+that the frozen RTL and outline leave room for.
+
+T-O3: the top at 99 rows
+------------------------
+
+The arm sized from its content at about 63% (99 rows, 374.22 um; die
+3470.88 x 2090.34 um, 7.255 mm2; commit f20c7d8) placed the top's cells at
+64.3% of the rows:
+
+::
+
+   GLOBAL ROUTE overflow edges 0, setup -0.126 ns of the top's own paths
+   DETAILED ROUTE 0 violations, 13 s
+   TIMING func slow setup 0.063 ns, fast hold 0.130 ns (final stage)
+
+O-6 and T-O4: both levels again from synthesis
+----------------------------------------------
+
+The scan ports' 1 ps changed the constraints that synthesis reads, so both
+levels were built again from synthesis (commit 5ecd2e1, with no net listed
+for rerouting in the partition's ECO):
+
+::
+
+   xpic_beam  GLOBAL ROUTE overflow edges 15, setup -0.371 ns
+   xpic_beam  final: setup slow 0.096 ns, hold fast 0.128 ns
+   xpic_top   GLOBAL ROUTE overflow edges 0, setup -0.051 ns
+   xpic_top   final: setup slow 0.003 ns, hold fast 0.116 ns
+
 .. list-table::
    :header-rows: 1
 
@@ -115,3 +213,33 @@ partition.
      -
      - 0
      - 6,992,969
+   * - O-4
+     - global route, final
+     - -0.561, +0.053
+     - -0.115, +0.111
+     - 7
+     - 1,454,721
+   * - O-6
+     - global route, final
+     - -0.371, +0.096
+     - -0.145, +0.128
+     - 15
+     - 1,454,721
+   * - T-O2
+     - global route after repair
+     - -0.876
+     - +0.012
+     - legalization failed
+     - 6,992,969
+   * - T-O3
+     - global route, final
+     - -0.126, +0.063
+     - +0.097, +0.130
+     - 0
+     - 7,255,319
+   * - T-O4
+     - global route, final
+     - -0.051, +0.003
+     - +0.076, +0.116
+     - 0
+     - 7,255,319
