@@ -250,9 +250,15 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # ROUTING OVER THE PARTITIONS
 # The abstract's obstructions need not hold the partition's final wires, so
-# the top routes no signal over a partition. Only the strip of pins along its
-# arm edge stays open.
+# the top routes no signal over a partition. Along its arm edge a strip of
+# 1 um holds its pins. There the top reaches a pin only through the pin
+# itself, on the pin's own layer: every layer is blocked in the strip but for
+# each pin's shape and a spacing around it. With the strip open, the router
+# jogged and dropped vias between the pins, 0.07 to 0.42 um inside the
+# partition, onto the partition's own wires (sign-off's routing, DRC and LVS
+# on run T-O5, partition pins 0.96 um apart).
 set pin_strip [ord::microns_to_dbu 1.0]
+set pin_spacing [ord::microns_to_dbu 0.21]
 set signal_layer_names {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "xpic_beam"} {
@@ -262,12 +268,46 @@ foreach inst [$block getInsts] {
   set y_min [$box yMin]
   set y_max [$box yMax]
   if {$y_min == 0} {
+    set strip [list [expr {$y_max - $pin_strip}] $y_max]
     set y_max [expr {$y_max - $pin_strip}]
   } else {
+    set strip [list $y_min [expr {$y_min + $pin_strip}]]
     set y_min [expr {$y_min + $pin_strip}]
   }
   foreach name $signal_layer_names {
     odb::dbObstruction_create $block [[$db getTech] findLayer $name] [$box xMin] $y_min [$box xMax] $y_max
+  }
+
+  # Pin shapes in the strip, by layer
+  set openings [dict create]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        dict lappend openings [[$geometry getTechLayer] getName] \
+          [list [expr {[$pin_box xMin] - $pin_spacing}] [expr {[$pin_box xMax] + $pin_spacing}]]
+      }
+    }
+  }
+  lassign $strip strip_y0 strip_y1
+  foreach name $signal_layer_names {
+    set layer [[$db getTech] findLayer $name]
+    set x [$box xMin]
+    set spans [expr {[dict exists $openings $name] ? [lsort -integer -index 0 [dict get $openings $name]] : {}}]
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$x0 > $x} {
+        odb::dbObstruction_create $block $layer $x $strip_y0 $x0 $strip_y1
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$box xMax]} {
+      odb::dbObstruction_create $block $layer $x $strip_y0 [$box xMax] $strip_y1
+    }
   }
 }
 
