@@ -256,16 +256,16 @@ timing were found sound.
      - The window spans only the partitions' pin groups with a 10 um margin
        (549.64 um), one SRAM west of it and two east, in one row.
      - T-O1 (window and SRAM places at the first placement); the floorplan
-       check's window rule, not yet run on a landed layout of the frozen
-       outline
+       check's window rule on the final top (T-O4, in ``make signoff``)
    * - DR-10
      - The partition's drop was 0.592% of a 0.64% share. The same power in
        24% less placeable area raises it to about 0.67 to 0.78%.
      - high
      - The split moves to 0.72% for the partition and 0.88% for the top at
        peak power (0.9% and 1.1% at 1.25 times).
-     - partition IR in both placements and the top IR on the frozen outline,
-       not yet run (the partition does not route yet, O-3)
+     - I-3: the partition drops 0.528% fed as placed R0 and 0.514% as
+       placed MY; the top's grid 0.562%; the flat grid 1.579% at 1.25
+       times
    * - DR-11
      - Current density was 64% of the limit. Where nearby cells set it
        (Metal1 rails, Via1 to Via4, Metal5 in the bands) it rises about 1.32
@@ -274,18 +274,30 @@ timing were found sound.
      - Via arrays and Metal5 sized for 1.32 times the current in the cell
        regions, and the current-density script reports the worst strap and
        via per layer.
-     - the current-density script on the frozen outline, not yet run
+     - I-3: the current-density script, worst 51.4% of the limit in the
+       partition (Metal1 rail) and 58.7% in the top, each with its worst
+       strap and via per layer
    * - DR-12
      - A partition at its lock (1,460,000 um2) with a 0.30 mm arm gives a
        7.02 mm2 die, over the top's lock.
      - medium
      - Partition core and die fixed at 1685.76 x 842.94 and 1695.36 x
-       858.06 um, the arm at 79 rows (298.62 um), 6.993 mm2.
-     - T-O1; the goals on ``die_area_um2`` at both levels
+       858.06 um. The arm at 79 rows (298.62 um, 6.993 mm2) did not close
+       (T-O2) and is sized from its content at 99 rows (7.255 mm2).
+     - the goals on ``die_area_um2``: the partition's met (O-7), the top's
+       open (signoff/pending)
 
 The first placement on the frozen outline found one more case. The top's own
 cells come to 539,359 um2 with scan flops, not the 0.31 mm2 of the estimate,
 so at 79 rows they fill 91% of the arm's rows, and an arm sized from its
 content at 63% (about 374 um) gives a 7.26 mm2 die. The 79-row arm placed and
-globally routed without overflow (T-O1). Whether it closes timing after the
-tree is open.
+globally routed without overflow (T-O1), but after the tree, repair on global
+routes filled its rows to 93.9% and legalization failed 322 sites short at
+-0.876 ns (T-O2). The arm is now 99 rows and the top's die-area goal is open.
+
+The first routing attempts on the frozen outline found one more case in the
+partition: with equal bands and a 20 um column gap, the nets that join the
+bands west of the logic column (about 440) exceeded what TopMetal1 over the
+SRAM rows and the gap carry, and went round through the logic column. The
+bands now share their height by the logic they serve (62% north) and the
+column gap is 60 um (O-4).

@@ -89,8 +89,12 @@ passes from ``clk`` flops to ring flops.
 Insertion delay from the ``clk`` pin to every flop and SRAM clock pin is at
 most 5.1 ns at the slow corner. Inside the block it is split into at most
 2.1 ns to the partitions' clock pins and 2.5 ns inside the partitions, with
-0.5 ns kept in reserve. The Liberty model carries the block's clock latency
-for the chip's balancing.
+0.5 ns kept in reserve. On the final layouts it is 1.835 to 2.538 ns at the
+slow corner over 19,265 clock pins (108 of them SRAM clock pins), 0.630 ns
+of it to the partitions' clock pins and 1.908 ns inside them (run T-3). The
+SRAMs are clocked 0.358 to 0.440 ns ahead of their capture flops, for their
+read access. The Liberty model carries the block's clock latency for the
+chip's balancing.
 
 Resets
 ------
@@ -114,12 +118,23 @@ each fed at both ends. Strap ``i`` (0 to 9) must stand at
 
 from the block's west edge, with ``Wd`` the block's width, VDD for even ``i``
 and VSS for odd ``i``. This is the formula of the block's power contract
-between its levels. For the estimated width of 3.76 mm that is 282 um plus
-``i`` times 376 um. The strap width is in the LEF.
+between its levels. For the block's width of 3470.88 um that is 260.32 um
+plus ``i`` times 347.09 um; the straps are 40 um wide, the two beside the
+channel 60 um.
 
 The block's static drop, from these feed points to its cells, is held to 2%
-per rail at 1.25 times the peak power. The chip's own drop to the feed points
-is not part of it.
+per rail at 1.25 times the peak power, 0.88% of it at peak power for the top's
+grid and 0.72% for a partition's. The chip's own drop to the feed points is
+not part of it. On the final layouts (run I-3) a partition drops at most
+0.528% fed as placed R0 and 0.514% fed as placed MY, and current density
+stays at or under 51.4% of the technology LEF's DC limit in the partition and
+58.7% in the top (at 1.25 times the peak power, against 70%). The top's own
+grid drops 0.369% on VDD and 0.562% on VSS, and on the flat grid of both
+levels the worst cell sees 1.579% at 1.25 times the peak power, against 2%.
+The block draws 597 mW at the peak workload (each partition 136.8 mW), with
+the activity of the top's testbench workload. The partitions'
+SRAMs enter these runs by their Liberty power, and the SRAM has a typical
+view only, so these figures are estimates.
 
 Test access
 -----------
@@ -160,10 +175,9 @@ Test access
 Open items
 ----------
 
-This list is completed at sign-off, with every target that the routed design
-misses, its figure and its cause.
-
-- Die area. The estimate is 3.76 x 2.04 mm (7.7 mm2), about 10% over the
-  7 mm2 that the chip floorplan holds. The cause is the kit's SRAM, which is
-  0.0963 mm2 against the 0.07 mm2 of the first estimate, and the block has 27
-  of them. The outline is fixed at RTL freeze from the first synthesis.
+- Die area. The block is 3470.88 x 2090.34 um, 7.255 mm2, against the 7 mm2
+  that the chip floorplan holds. Each partition meets its own goal (1,454,721
+  against 1,460,000 um2). The top's own cells come to 539,359 um2 with scan
+  flops, against the 0.31 mm2 of the first estimate; inside 7 mm2 they would
+  fill 91% of the arm's rows, and that layout did not take its timing repairs
+  (run records, Outline at RTL freeze, T-O2).

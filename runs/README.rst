@@ -269,12 +269,102 @@ named by their folder under the cache, committed states by their commit.
      - 0
      -
      - 6,992,969 um2 die, arm rows 91%
+   * - O-4
+     - xpic_beam
+     - d3b4d7e, ol/
+     - final
+     - -0.561 global route, +0.053 final
+     - +0.111
+     - 7 edges
+     -
+     - 1,454,721 um2 die
+   * - O-6
+     - xpic_beam
+     - 5ecd2e1, ol/
+     - final
+     - +0.096 / 0
+     - +0.128
+     - 15 edges
+     -
+     - 1,454,721 um2 die
+   * - O-7
+     - xpic_beam
+     - 5ecd2e1, ol/
+     - whole sign-off, SIGNOFF PASS
+     - +0.098 / 0
+     - +0.128
+     -
+     - 0
+     - 1,454,721 um2 die, 61.5%
+   * - T-O2
+     - xpic_top
+     - d3b4d7e, olb/
+     - global route, legalization failed
+     - -0.876
+     - +0.012
+     -
+     -
+     - 6,992,969 um2 die, rows 93.9%
+   * - T-O4
+     - xpic_top
+     - 5ecd2e1, ol/
+     - final
+     - +0.003 / 0
+     - +0.116
+     - 0
+     -
+     - 7,255,319 um2 die
+   * - T-O5
+     - xpic_top
+     - 5ecd2e1, ol/
+     - whole sign-off, FAIL
+     - +0.063 / 0
+     - +0.130
+     -
+     - routing, DRC, LVS at pin edges
+     - 7,255,319 um2 die
+   * - T-O6
+     - xpic_top
+     - 5f90bdb, ol/
+     - whole sign-off, SIGNOFF OPEN (die area)
+     - +0.227 / 0
+     - +0.127
+     - 0
+     - 0
+     - 7,255,319 um2 die
+   * - T-3
+     - flat
+     - 5f90bdb, ol/
+     - final views
+     - +0.098 / 0
+     - +0.127
+     -
+     -
+     -
+   * - D-3
+     - both
+     - 5f90bdb, final netlists
+     - scan shift, BIST
+     -
+     -
+     -
+     -
+     -
+   * - I-3
+     - both
+     - 5f90bdb, ol/
+     - power, IR, current density
+     -
+     -
+     -
+     -
+     - 1.579% flat drop at 1.25x
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
-F-2, F-3, F-4), flat_timing.rst (T-1), power.rst (I-1), dft.rst (D-1),
+F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1, I-2, I-3), dft.rst (D-1, D-2, D-3),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
-(E-1), signoff_top.rst (W-3, W-6, W-8, W-9), outline.rst (O-1 to O-3,
-T-O1). The routed top is xpic_top_routed.png, its
+(E-1), signoff_top.rst (W-3, W-6, W-8, W-9), outline.rst (O-1 to O-7,
+T-O1 to T-O6). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
 arm xpic_top_routed_arm.png, and the routed partition xpic_beam_routed.png.
 signoff.csv holds the figures of the last recorded whole run of each level,
 which the sign-off's record check compares against.

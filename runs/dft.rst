@@ -27,3 +27,14 @@ netlists that the final stage writes under ``views/``).
 
 The ECO's port buffers and split output nets sit on the chains' ends, and
 the shifts pass through them.
+
+D-3: the frozen outline
+-----------------------
+
+``make dft`` on the final netlists of O-6 and T-O6 (commit 5f90bdb):
+
+::
+
+   scan xpic_beam: 8 of 8 chains passed, 0 other failures, 938 shifts
+   scan xpic_top: 42 of 42 chains passed, 0 other failures, 972 shifts
+   PASS mbist: init_bist on xpic_top.v with xpic_beam.v in u_beam0 to u_beam3

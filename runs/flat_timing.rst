@@ -56,3 +56,24 @@ path across the arm meets the 3.1 ns port budget. The clock-tree slew is
 only reported (480 ps at the slow corner), since the constraints set no
 clock-path transition limit; sign-off's clock check holds the clock pins to
 150 ps at the typical corner and passed at both levels.
+
+T-3: the frozen outline
+-----------------------
+
+``make flat`` on the partition of O-6 and the top of T-O6 (commit 5f90bdb),
+both netlists with their own parasitics, at the slow and fast corners in
+func, shift and mbist:
+
+::
+
+   FIGURE flat_setup_slack_ns 0.098          (inside a partition, u_fir.part_im[5])
+   FIGURE flat_setup_slack_top_to_partition_ns 1.202
+   FIGURE flat_setup_slack_partition_to_top_ns 2.300
+   FIGURE flat_hold_slack_ns 0.127
+   FIGURE flat_hold_slack_top_to_partition_ns 0.208
+   FIGURE flat_hold_slack_partition_to_top_ns 0.319
+   PASS func slow insertion: 19265 sinks (108 SRAM clock pins), 1.835 to 2.538 ns, limit 5.10 ns
+   FIGURE flat_insertion_top_ns 0.630
+   FIGURE flat_insertion_partition_ns 1.908
+   FIGURE flat_sram_lead_min_ns 0.358
+   FIGURE flat_sram_lead_max_ns 0.440

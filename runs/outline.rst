@@ -180,6 +180,70 @@ for rerouting in the partition's ECO):
    xpic_top   GLOBAL ROUTE overflow edges 0, setup -0.051 ns
    xpic_top   final: setup slow 0.003 ns, hold fast 0.116 ns
 
+O-7: the partition signed off
+-----------------------------
+
+The whole run of the partition on O-6's layout, with ``--record`` to renew
+runs/signoff.csv:
+
+::
+
+   PASS  slack        60 of 60 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  ir           2 of 2 items passed     (0.528% of 0.72)
+   PASS  goals        1 of 1 items passed     (die 1,454,721 um2 of 1,460,000)
+   SIGNOFF PASS xpic_beam: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup +0.098 ns, hold +0.128 ns, 136.8 mW. The ``lock`` check had nothing to
+compare in the build folder that ran it; ``signoff lock`` passes on the
+repository.
+
+T-O5: first top sign-off on the frozen outline
+----------------------------------------------
+
+The whole run of the top on T-O4's layout passed 25 checks, gatesim 24 of 24
+among them (the testbench's power-up reset, F-4), and failed routing, DRC and
+LVS at the partitions' pin edges:
+
+::
+
+   FAIL  routing  rules/Short/Metal2: 1335, Metal3: 439, Metal4: 189, Metal5: 52
+                  (top nets and inst:u_beam0..3, 0.07 to 0.42 um inside the partitions)
+   FAIL  drc      M2.b: 190, M4.b: 21 at y = 857.43 and 1232.91 um
+   FAIL  lvs      macro/xpic_beam: 31 faults at the macro's edge; 86 shorts
+   SIGNOFF FAIL xpic_top (not signed off): 25 passed; failed: routing, drc, lvs; open: goals
+
+The partitions' 203 pins now stand 0.96 um apart on the last 225 um of their
+edge, and in the 1 um strip that the top left open over each partition's pin
+edge the router jogged and dropped vias between the pins, onto the
+partitions' own wires, while reporting a clean route. The top's floorplan now
+blocks that strip on every layer but for each pin's own shape and a spacing
+around it, so that a pin is reached only through itself (commit 5f90bdb).
+That changed the top's placement: final setup +0.227 ns, hold +0.126 ns
+(T-O6).
+
+T-O6: the top with its pins reached through themselves
+------------------------------------------------------
+
+The whole run of the top on the layout of commit 5f90bdb, with ``--record``:
+
+::
+
+   PASS  lvs          11 of 11 items passed   (72,429 instances, 39,830 nets, 467 ports)
+   PASS  drc          3 of 3 items passed
+   PASS  slack        69 of 69 items passed   (setup +0.227 ns, hold +0.127 ns)
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed     (0.562% of 0.88)
+   PASS  gatesim      24 of 24 items passed
+   OPEN  goals        1 of 2 items passed     (die_area_um2 7.2553e+06, at most 7e+06)
+   SIGNOFF OPEN xpic_top (not signed off): 28 passed; open: goals
+
+The only item left is the die area, which signoff/pending lists. Flat timing
+and insertion delay (T-3), scan shift and BIST on the final netlists (D-3),
+and the IR and current-density runs (I-3) ran on this layout too.
+
 .. list-table::
    :header-rows: 1
 
@@ -241,5 +305,11 @@ for rerouting in the partition's ECO):
      - global route, final
      - -0.051, +0.003
      - +0.076, +0.116
+     - 0
+     - 7,255,319
+   * - T-O6
+     - final, sign-off
+     - +0.227
+     - +0.127
      - 0
      - 7,255,319

@@ -88,3 +88,52 @@ Metal1 rails.
    VSS  u_beam1   FS     r0         1.92     9.60  1404.54    7.10  1.391   1.739  _26059_
    FIGURE flat_ir_drop_pct 1.754
    PASS flat drop: worst 1.754% at 1.25 times the workload (budget 2%)
+
+I-3: the frozen outline
+-----------------------
+
+I-3 ran the same steps on the layouts of the outline fixed at RTL freeze: the
+partition of O-6 and the top of T-O6 (commit 5f90bdb), with the top's ten
+feed points per rail at the contract positions for the 3470.88 um die. The
+limits are now 0.72% for the partition and 0.88% for the top at peak power.
+The partitions' SRAMs enter by their Liberty power, and the SRAM has a
+typical view only, so the figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VSS
+     - limit
+   * - partition, R0 feeds
+     - 0.418%
+     - 0.528%
+     - 0.72%
+   * - partition, MY feeds
+     - 0.514%
+     - 0.458%
+     - 0.72%
+   * - top, ten feed points per rail
+     - 0.369%
+     - 0.562%
+     - 0.88%
+   * - both levels at 1.25 times the workload (worst partition)
+     - 1.579% (u_beam2)
+     - 1.579% (u_beam0)
+     - 2%
+
+Power at the workload is 136.8 mW a partition and 597.1 mW for the top with
+its four partitions. Current density at 1.25 times the workload is at most
+51.4% of the LEF's DC limit in the partition and 58.7% at the top, both on
+Metal1 rails; the worst via is TopVia1 in the partition (51.1%, two of 22
+cuts at a feed strap) and TopVia2 at the top's feed points (15.9%).
+
+::
+
+   VDD  u_beam2   FN     my         1.87     8.98  2342.84    6.17  1.263   1.579  rebuffer6380
+   VSS  u_beam0   N      r0         1.92     8.82  1301.58    6.33  1.263   1.579  hold14344
+   FIGURE flat_ir_drop_pct 1.579
+   PASS flat drop: worst 1.579% at 1.25 times the workload (budget 2%)
+   PASS current density: worst 51.4% of the LEF limit      (partition, R0 run)
+   PASS current density: worst 58.7% of the LEF limit      (top)
