@@ -137,17 +137,13 @@ T-O2: the top at 79 rows
 The 79-row arm (6.993 mm2) placed at -0.228 ns and left the clock-tree stage
 at -0.234 ns. Repair on global routes then filled the arm's rows to 93.9%,
 ended at -0.876 ns on the iso multipliers (``u_iso.in_y`` to
-``u_iso.prod_i``; RSZ-9960: the target was out of reach at that density), and
-legalization failed:
-
-::
-
-   [INFO DPL-0009] Utilization: 93.9%
-   [ERROR DPL-0036] Detailed placement failed, 322 sites short
+``u_iso.prod_i``), the repair judging the target out of reach at that
+density, and legalization then failed with the rows 93.9% full, 322 sites
+short.
 
 Rows in the 39.84 um channel between the partitions would have added about
 34,000 um2 of rows beside the partitions' pins, but the grid builder removed
-them (PDN-0253, 486 slivers of rows that no strap of full width reaches), and
+them as 486 slivers of rows that no strap of full width reaches, and
 the run repeated T-O2 to the figure. Even with every row of the arm and the
 channel in use, the top's cells would sit at about 85% of the rows, the
 density at which this run failed; no further attempt inside 7 mm2 was found
