@@ -359,9 +359,36 @@ named by their folder under the cache, committed states by their commit.
      -
      -
      - 1.579% flat drop at 1.25x
+   * - M-1
+     - both
+     - 433878f, clean checkout
+     - make signoff, 8 of 8 steps
+     - +0.098 / 0 (flat)
+     - +0.127
+     - 0
+     - 0
+     - layouts identical to O-6 and T-O6
+   * - V-1
+     - both
+     - 433878f, clean checkout
+     - signoff run --release
+     -
+     -
+     -
+     -
+     - partition PASS, top FAIL on die area
+   * - H-2
+     - xpic_top
+     - 433878f, clean checkout
+     - hand-off views and read-back
+     -
+     -
+     -
+     -
+     - worst port 0.196 ns of 0.3125
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
-F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1, I-2, I-3), dft.rst (D-1, D-2, D-3),
+F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1, I-2, I-3), dft.rst (D-1, D-2, D-3), handoff.rst (H-1, H-2), release.rst (M-1, V-1),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
 (E-1), signoff_top.rst (W-3, W-6, W-8, W-9), outline.rst (O-1 to O-7,
 T-O1 to T-O6). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its

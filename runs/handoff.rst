@@ -70,3 +70,22 @@ with ``chn_hi[0]`` moved by one site. The slow model failed with the
 Not checked: the typ model, the shift and mbist modes (the models are written
 in func only), the GDS against the netlists, and the netlists with supplies
 beyond their VDD and VSS connections.
+
+H-2: the release checkout
+-------------------------
+
+``make handoff handoff-check handoff-selftest`` on the clean checkout of
+commit 433878f after ``make signoff`` (run M-1), with the layouts of T-O6 and
+O-6:
+
+::
+
+   PASS slow setup: 458 ports compared, worst difference -0.196 ns at scan_in[8]
+   PASS slow hold: 458 ports compared, worst difference +0.182 ns at scan_in[8]
+   PASS fast setup: 458 ports compared, worst difference -0.098 ns at scan_in[8]
+   PASS fast hold: 458 ports compared, worst difference +0.079 ns at scan_in[8]
+   liberty_readback: 24 passed, 0 failed
+   lef_readback: 6 passed, 0 failed
+   handoff selftest: 10 of 10 cases as expected
+
+The limit is 0.3125 ns (5% of the period). The weaknesses of H-1 stand.

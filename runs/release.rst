@@ -1,0 +1,112 @@
+Release runs
+============
+
+M-1: make signoff from a clean checkout
+---------------------------------------
+
+Commit 433878f cloned into an empty folder with an empty build folder, and
+``make signoff THREADS=6`` alone. The final DEFs and synthesized netlists of
+both levels had the same checksums as those of O-6 and T-O6.
+
+::
+
+   STEP PASS xpic_beam-signoff (1291 s)   SIGNOFF PASS xpic_beam: 30 passed
+   STEP PASS xpic_top-signoff (2781 s)    SIGNOFF OPEN xpic_top (not signed off): 30 passed; open: goals
+   STEP PASS flat (196 s)
+   STEP PASS dft (14 s)
+   STEP PASS power (679 s)
+   STEP PASS final-floorplan-xpic_beam (14 s)
+   STEP PASS final-floorplan-xpic_top (13 s)
+   STEP PASS ci-fourstate (3 s)
+   8 passed, 0 failed
+
+A level whose only misses are listed as pending gives SIGNOFF OPEN and exit
+0, so the step passes; the top is not signed off.
+
+V-1: signoff run --release
+--------------------------
+
+On the same checkout after M-1. Partition:
+
+::
+
+   N/A   frozen       the configuration freezes nothing 
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed,
+   PASS  design       14 of 14 items passed,
+   PASS  size         2 of 2 items passed,
+   PASS  bench        13 of 13 items passed,
+   PASS  structure    6 of 6 items passed,
+   PASS  placement    3 of 3 items passed,
+   PASS  antenna      1 of 1 items passed,
+   PASS  grid         7 of 7 items passed,
+   PASS  crossings    6 of 6 items passed,
+   PASS  equiv        6 of 6 items passed,
+   PASS  macros       7 of 7 items passed,
+   PASS  coverage     3 of 3 items passed,
+   PASS  parasitics   3 of 3 items passed,
+   PASS  electrical   28 of 28 items passed,
+   PASS  corners      15 of 15 items passed,
+   PASS  slack        60 of 60 items passed,
+   PASS  constrained  26 of 26 items passed,
+   PASS  clocks       15 of 15 items passed,
+   PASS  exceptions   3 of 3 items passed,
+   PASS  sdc          32 of 32 items passed,
+   PASS  routing      6 of 6 items passed,
+   PASS  power        3 of 3 items passed,
+   PASS  gatesim      20 of 20 items passed,
+   PASS  rtl          7 of 7 items passed,
+   PASS  ir           2 of 2 items passed,
+   PASS  mutants      2 of 2 items passed,
+   PASS  lvs          10 of 10 items passed,
+   PASS  drc          3 of 3 items passed,
+   N/A   levels       no macro is a hardened
+   PASS  goals        1 of 1 items passed,
+   N/A   faults       no [[fault]] is listed for
+   PASS  record       16 of 16 items passed,
+   SIGNOFF PASS xpic_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing 
+   PASS  lock         2 of 2 items passed,
+   PASS  design       14 of 14 items passed,
+   PASS  size         2 of 2 items passed,
+   PASS  structure    6 of 6 items passed,
+   PASS  antenna      1 of 1 items passed,
+   PASS  placement    3 of 3 items passed,
+   PASS  equiv        6 of 6 items passed,
+   PASS  grid         7 of 7 items passed,
+   PASS  crossings    10 of 10 items passed,
+   PASS  parasitics   3 of 3 items passed,
+   PASS  electrical   28 of 28 items passed,
+   PASS  corners      15 of 15 items passed,
+   PASS  slack        69 of 69 items passed,
+   PASS  routing      6 of 6 items passed,
+   PASS  drc          3 of 3 items passed,
+   PASS  lvs          11 of 11 items passed,
+   PASS  bench        16 of 16 items passed,
+   PASS  macros       11 of 11 items passed,
+   PASS  coverage     3 of 3 items passed,
+   PASS  constrained  26 of 26 items passed,
+   PASS  clocks       24 of 24 items passed,
+   PASS  exceptions   3 of 3 items passed,
+   PASS  sdc          33 of 33 items passed,
+   PASS  rtl          7 of 7 items passed,
+   PASS  gatesim      24 of 24 items passed,
+   PASS  power        4 of 4 items passed,
+   PASS  ir           2 of 2 items passed,
+   PASS  mutants      2 of 2 items passed,
+   PASS  levels       1 of 1 items passed,
+   FAIL  goals        1 of 2 items passed,
+   N/A   faults       no [[fault]] is listed for
+   PASS  record       16 of 16 items passed,
+   SIGNOFF FAIL xpic_top (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The top's goals item fails on ``die_area_um2`` (7.2553e+06, at most 7e+06):
+the release bars take the pending row as a failure. Both release runs note
+that the kit's extra DRC rules were not run for a release of over 10,000
+cells.
