@@ -137,3 +137,10 @@ cuts at a feed strap) and TopVia2 at the top's feed points (15.9%).
    PASS flat drop: worst 1.579% at 1.25 times the workload (budget 2%)
    PASS current density: worst 51.4% of the LEF limit      (partition, R0 run)
    PASS current density: worst 58.7% of the LEF limit      (top)
+
+Drop maps of I-3, drawn by flow/handoff/drop_map.py from each run's
+voltage files (worst cell in each 10 um bin, dark blue at no drop to red at
+the level's share, white above it): xpic_beam_drop_vdd.png and
+xpic_beam_drop_vss.png (partition fed as placed R0, share 0.72%),
+xpic_top_drop_vdd.png and xpic_top_drop_vss.png (top, share 0.88%; the
+partitions are abstracts there and show no cells).
