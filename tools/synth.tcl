@@ -35,6 +35,14 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/${design}_func.sdc
 
+# The top's cells fill about 84% of the arm's rows, where its wires run longer
+# than the estimate, and its longest adders missed by up to 0.22 ns after
+# layout. Synthesis of the top takes a late derate 5% over the layout's.
+if {$design eq "xpic_top"} {
+    set_timing_derate -late 1.10 -cell_delay
+    set_timing_derate -late 1.10 -net_delay
+}
+
 # Every clock gate of the RTL stays, also one that synthesis finds always open.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
