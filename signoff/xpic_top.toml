@@ -84,7 +84,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 # POWER
 # The ten feed points of each rail: both ends of its five TopMetal2 straps,
-# at the contract positions for the 3470.88 um die (flow/common/contract.tcl).
+# at the contract positions for the 3415.68 um die (flow/common/contract.tcl).
 [power]
-sources.VDD = [["TopMetal2", 260.32, 1], ["TopMetal2", 260.32, 2089.34], ["TopMetal2", 954.49, 1], ["TopMetal2", 954.49, 2089.34], ["TopMetal2", 1648.67, 1], ["TopMetal2", 1648.67, 2089.34], ["TopMetal2", 2342.84, 1], ["TopMetal2", 2342.84, 2089.34], ["TopMetal2", 3037.02, 1], ["TopMetal2", 3037.02, 2089.34]]
-sources.VSS = [["TopMetal2", 607.40, 1], ["TopMetal2", 607.40, 2089.34], ["TopMetal2", 1301.58, 1], ["TopMetal2", 1301.58, 2089.34], ["TopMetal2", 1995.76, 1], ["TopMetal2", 1995.76, 2089.34], ["TopMetal2", 2689.93, 1], ["TopMetal2", 2689.93, 2089.34], ["TopMetal2", 3384.11, 1], ["TopMetal2", 3384.11, 2089.34]]
+sources.VDD = [["TopMetal2", 242.56, 1], ["TopMetal2", 242.56, 2047.76], ["TopMetal2", 936.73, 1], ["TopMetal2", 936.73, 2047.76], ["TopMetal2", 1630.91, 1], ["TopMetal2", 1630.91, 2047.76], ["TopMetal2", 2305.40, 1], ["TopMetal2", 2305.40, 2047.76], ["TopMetal2", 2999.58, 1], ["TopMetal2", 2999.58, 2047.76]]
+sources.VSS = [["TopMetal2", 589.64, 1], ["TopMetal2", 589.64, 2047.76], ["TopMetal2", 1283.82, 1], ["TopMetal2", 1283.82, 2047.76], ["TopMetal2", 1958.32, 1], ["TopMetal2", 1958.32, 2047.76], ["TopMetal2", 2652.49, 1], ["TopMetal2", 2652.49, 2047.76], ["TopMetal2", 3346.67, 1], ["TopMetal2", 3346.67, 2047.76]]

@@ -46,11 +46,9 @@ puts "SCAN swapped $swapped flops"
 # OUTLINE
 # Two rows of two partitions with the arm between them. The die width follows
 # from the partitions, the channel and the margins, and the arm's height is
-# fixed at RTL freeze (Specification, Floorplan): 99 rows hold the top's own
-# cells at about 63% of the rows beside the three iso SRAMs. At 79 rows the die
-# stayed inside the chip floorplan's 7 mm2, but with the cells at 91% of the
-# rows the arm could not take the repairs of global routing (run records,
-# Outline at RTL freeze, T-O2).
+# fixed at RTL freeze (Specification, Floorplan): 88 rows are the most that
+# the 7 mm2 of the chip floorplan leaves, and they hold the top's own cells at
+# about 76% of the rows beside the three iso SRAMs.
 set beam_master [$db findMaster xpic_beam]
 set beam_width [um [$beam_master getWidth]]
 set beam_height [um [$beam_master getHeight]]
@@ -59,7 +57,8 @@ set sram_width [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
 set sram_halo 10.0
 set beam_halo 10.0
-set arm_rows 99
+set row_halo 2.0
+set arm_rows 88
 
 set cell_area 0.0
 set sram_area 0.0
@@ -119,7 +118,8 @@ foreach inst [get_cells -filter "ref_name == xpic_beam"] {
 # No macro stands over the partitions' pin groups, where all their ports meet.
 # The window spans every partition signal pin with a halo's margin. One SRAM
 # lies west of it and two east, against the arm's north edge with their pins
-# facing down into the arm's logic.
+# facing down into the arm's logic. The two east SRAMs share one halo between
+# them, since two full halos do not fit between the window and the die edge.
 set pin_xs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "xpic_beam"} continue
@@ -134,7 +134,7 @@ set window_west [expr {[tcl::mathfunc::min {*}$pin_xs] - $sram_halo}]
 set window_east [expr {[tcl::mathfunc::max {*}$pin_xs] + $sram_halo}]
 puts [format "WINDOW %.2f to %.2f um, %.2f um wide" $window_west $window_east [expr {$window_east - $window_west}]]
 set sram_y [expr {$core_inset + floor(($arm_top - $sram_halo - $sram_height - $core_inset) / $row_height) * $row_height}]
-set sram_step [expr {ceil(($sram_width + 2 * $sram_halo) / $site_width) * $site_width}]
+set sram_step [expr {ceil(($sram_width + $sram_halo) / $site_width) * $site_width}]
 set first_east [expr {ceil(($window_east + $sram_halo) / $site_width) * $site_width}]
 set sram_x [list \
   [expr {floor(($window_west - $sram_halo - $sram_width) / $site_width) * $site_width}] \
@@ -157,11 +157,77 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# Rows closer to the partitions
+# cut_rows keeps every macro's halo, so the rows between 2 and 10 um from the
+# partitions are added here, outside the pin window, where the top reaches the
+# partitions' pins past no cells, and outside the SRAM halos.
+set core [$block getCoreArea]
+set site_dbu [ord::microns_to_dbu $site_width]
+set row_dbu [ord::microns_to_dbu $row_height]
+set reference_row [lindex [$block getRows] 0]
+set reference_y [lindex [$reference_row getOrigin] 1]
+set keepouts [list [list [ord::microns_to_dbu $window_west] [ord::microns_to_dbu $window_east] -1 -1]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    set halo_dbu [ord::microns_to_dbu $sram_halo]
+    lappend keepouts [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box xMax] + $halo_dbu}] \
+      [expr {[$box yMin] - $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+  }
+}
+set added_rows 0
+set added_area 0.0
+set first [expr {int(ceil((($arm_bottom + $row_halo) * 1.0 - [um [$core yMin]]) / $row_height - 1e-6))}]
+set last [expr {int(floor((($arm_top - $row_halo) * 1.0 - [um [$core yMin]]) / $row_height + 1e-6)) - 1}]
+for {set index $first} {$index <= $last} {incr index} {
+  set y0 [expr {[$core yMin] + $index * $row_dbu}]
+  set y1 [expr {$y0 + $row_dbu}]
+  if {[um $y0] >= $arm_bottom + $beam_halo && [um $y1] <= $arm_top - $beam_halo} {
+    continue
+  }
+  set spans [list [list [$core xMin] [$core xMax]]]
+  foreach keepout $keepouts {
+    lassign $keepout kx0 kx1 ky0 ky1
+    if {$ky0 >= 0 && ($y1 <= $ky0 || $y0 >= $ky1)} {
+      continue
+    }
+    set cut {}
+    foreach span $spans {
+      lassign $span sx0 sx1
+      if {$kx1 <= $sx0 || $kx0 >= $sx1} {
+        lappend cut $span
+        continue
+      }
+      if {$kx0 > $sx0} {
+        lappend cut [list $sx0 $kx0]
+      }
+      if {$kx1 < $sx1} {
+        lappend cut [list $kx1 $sx1]
+      }
+    }
+    set spans $cut
+  }
+  set orient [expr {(($y0 - $reference_y) / $row_dbu) % 2 == 0 ? [$reference_row getOrient] : ([$reference_row getOrient] eq "R0" ? "MX" : "R0")}]
+  foreach span $spans {
+    lassign $span sx0 sx1
+    set x0 [expr {[$core xMin] + (($sx0 - [$core xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    set sites [expr {($sx1 - $x0) / $site_dbu}]
+    if {$sites < 10} {
+      continue
+    }
+    odb::dbRow_create $block ROW_NEAR_${index}_$added_rows [$reference_row getSite] $x0 $y0 $orient HORIZONTAL $sites $site_dbu
+    set added_area [expr {$added_area + $sites * $site_width * $row_height}]
+    incr added_rows
+  }
+}
+puts [format "ROWS %d added between %.1f and %.1f um from the partitions, %.0f um2" $added_rows $row_halo $beam_halo $added_area]
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set halo [expr {[[$inst getMaster] getName] eq $sram_master ? $sram_halo : $beam_halo}]
+  set halo [expr {[[$inst getMaster] getName] eq $sram_master ? $sram_halo : $row_halo}]
   set box [$inst getBBox]
   create_blockage -region [list \
     [expr {max(0.0, [um [$box xMin]] - $halo)}] [expr {max(0.0, [um [$box yMin]] - $halo)}] \
@@ -191,23 +257,34 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # vias up to TopMetal1.
 set metal5_width 2.4
 set metal5_rows 3
-set first_row [expr {int(ceil(($arm_bottom + $beam_halo - $core_inset) / $row_height))}]
+set first_row [expr {int(ceil(($arm_bottom + $row_halo - $core_inset) / $row_height))}]
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width \
   -pitch [expr {2 * $metal5_rows * $row_height}] -spacing [snap [expr {$metal5_rows * $row_height - $metal5_width}]] \
   -offset [snap [expr {($first_row + 0.5) * $row_height}]]
 
-# TopMetal1 every fifth of a contract pitch, alternating rails, puts a strap of
-# the right rail under every TopMetal2 strap.
-set contract_pitch [expr {$die_width / 10.0}]
+# TopMetal1 every ninth of a contract pitch, alternating rails, puts a strap
+# of the right rail under every TopMetal2 strap and one of each rail every
+# 77 um. At a fifth, the arm's Metal1 rails carried 82% of their DC limit
+# into the straps at 1.25 times peak power. The ninths count on the
+# partitions' reference die and move with its halves.
+set contract_pitch [expr {[contract_reference_die_width $beam_width] / 10.0}]
 set topmetal1_width 4.0
-add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -starts_with GROUND \
-  -pitch [snap [expr {0.4 * $contract_pitch}]] -spacing [snap [expr {0.2 * $contract_pitch - $topmetal1_width}]] \
-  -offset [snap [expr {0.15 * $contract_pitch - $core_inset}]]
+set arm_straps {}
+for {set m -6} {$m <= 83} {incr m} {
+  set x [contract_top_x $beam_width [expr {(0.75 + $m / 9.0) * $contract_pitch}]]
+  if {$x - $topmetal1_width / 2 < $core_inset || $x + $topmetal1_width / 2 > $die_width - $core_inset} {
+    continue
+  }
+  set net [expr {$m % 2 == 0 ? "VDD" : "VSS"}]
+  add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -nets $net \
+    -offset [snap [expr {$x - $core_inset}]] -pitch $die_width -number_of_straps 1
+  lappend arm_straps [list [snap $x] $net]
+}
 
 # The two straps next to the channel feed the arm's centre and the partitions'
 # multiplier columns, the points farthest from the north and south edges.
 set strap_widths {40 40 40 40 60 60 40 40 40 40}
-foreach strap [contract_top_straps $die_width] width $strap_widths {
+foreach strap [contract_top_straps $beam_width] width $strap_widths {
   lassign $strap x net
   add_pdn_stripe -grid core -layer TopMetal2 -width $width -nets $net \
     -offset [expr {$x - $core_inset}] -pitch $die_width -number_of_straps 1 -extend_to_boundary
@@ -229,11 +306,109 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 pdngen
 $top_metal2 setDirection HORIZONTAL
 
+# TOPMETAL2 BRANCHES
+# Each rail's five straps lie 694 um apart, and the arm's west end is 590 um
+# from the nearest VSS strap, so its current ran east on Metal5 and the Metal1
+# rails, at 73.5% of the rails' DC limit at 1.25 times peak power. A 20 um
+# branch of each rail on TopMetal2 crosses the arm below the SRAMs, cut 10 um
+# short of the other rail's straps, and joins every arm TopMetal1 strap of its
+# rail on the way.
+set branch_height 20.0
+set branch_gap 10.0
+set branch_y {VSS 40.0 VDD 100.0}
+set cut_size 0.9
+set cut_pitch 1.96
+set enclosure_x 0.57
+set enclosure_y 0.5
+set tech [$db getTech]
+set branch_via [odb::dbVia_create $block topvia2_branch]
+$branch_via setViaGenerateRule [$tech findViaGenerateRule viagen67]
+set params [odb::new_dbViaParams]
+$params setBottomLayer [$tech findLayer TopMetal1]
+$params setCutLayer [$tech findLayer TopVia2]
+$params setTopLayer $top_metal2
+$params setXCutSize [ord::microns_to_dbu $cut_size]
+$params setYCutSize [ord::microns_to_dbu $cut_size]
+$params setXCutSpacing [ord::microns_to_dbu [expr {$cut_pitch - $cut_size}]]
+$params setYCutSpacing [ord::microns_to_dbu [expr {$cut_pitch - $cut_size}]]
+foreach side {Bottom Top} {
+  $params setX${side}Enclosure [ord::microns_to_dbu $enclosure_x]
+  $params setY${side}Enclosure [ord::microns_to_dbu $enclosure_y]
+}
+$params setNumCutCols [expr {int(($topmetal1_width - 2 * $enclosure_x + $cut_pitch - $cut_size) / $cut_pitch)}]
+$params setNumCutRows [expr {int(($branch_height - 2 * $enclosure_y + $cut_pitch - $cut_size) / $cut_pitch)}]
+$branch_via setViaParams $params
+
+set columns {}
+foreach strap [contract_top_straps $beam_width] width $strap_widths {
+  lassign $strap x net
+  lappend columns [list [expr {$x - $width / 2.0}] [expr {$x + $width / 2.0}] $net]
+}
+set branch_vias 0
+foreach {net offset} $branch_y {
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  set y0 [expr {$arm_bottom + $offset}]
+  set y1 [expr {$y0 + $branch_height}]
+  set spans [list [list $core_inset [expr {$die_width - $core_inset}]]]
+  foreach column $columns {
+    lassign $column cx0 cx1 column_net
+    if {$column_net eq $net} {
+      continue
+    }
+    set cut {}
+    foreach span $spans {
+      lassign $span sx0 sx1
+      if {$sx1 <= $cx0 - $branch_gap || $sx0 >= $cx1 + $branch_gap} {
+        lappend cut $span
+        continue
+      }
+      if {$cx0 - $branch_gap > $sx0} {
+        lappend cut [list $sx0 [expr {$cx0 - $branch_gap}]]
+      }
+      if {$cx1 + $branch_gap < $sx1} {
+        lappend cut [list [expr {$cx1 + $branch_gap}] $sx1]
+      }
+    }
+    set spans $cut
+  }
+  foreach span $spans {
+    lassign $span sx0 sx1
+    odb::dbSBox_create $swire $top_metal2 [ord::microns_to_dbu $sx0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $sx1] [ord::microns_to_dbu $y1] STRIPE
+  }
+  foreach strap $arm_straps {
+    lassign $strap x strap_net
+    if {$strap_net ne $net} {
+      continue
+    }
+    set inside 0
+    foreach span $spans {
+      lassign $span sx0 sx1
+      if {$x - $topmetal1_width / 2 >= $sx0 && $x + $topmetal1_width / 2 <= $sx1} {
+        set inside 1
+      }
+    }
+    foreach column $columns {
+      lassign $column cx0 cx1
+      if {$x > $cx0 && $x < $cx1} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      odb::dbSBox_create $swire $branch_via [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]] STRIPE
+      incr branch_vias
+    }
+  }
+  puts [format "BRANCH %s on TopMetal2 at %.2f to %.2f um, %d pieces" $net $y0 $y1 [llength $spans]]
+}
+puts "BRANCH $branch_vias TopVia2 arrays onto the arm's TopMetal1 straps"
+
 # PINS
 # Streams enter on the west edge and leave on the east edge, both within the
-# arm. Clocks, resets, ring and BIST pins are on the south edge in the channel.
+# arm. Clocks, resets, ring and BIST pins are on the south edge in the channel,
+# three sites apart so that all eleven fit its 20.16 um.
 set south_pins {rst_n mbist_en mbist_done mbist_fail ring_din ring_capture clk ring_clk ring_update ring_dout ring_rst_n}
-set south_pitch [expr {6 * $site_width}]
+set south_pitch [expr {3 * $site_width}]
 set clock_index [lsearch $south_pins clk]
 set south_x [expr {floor(($centre_x - ($clock_index + 0.5) * $south_pitch) / $site_width) * $site_width}]
 foreach pin $south_pins {
