@@ -219,7 +219,8 @@ checked against the same kinds of case.
      - A die margin of 20.0 um put the west partitions' pins 0.32 um off the
        0.48 um track grid, so the top's wires could not reach them on track.
      - low
-     - Margin 20.16 um and channel 39.84 um, both whole tracks.
+     - Margin and channel in whole tracks: 20.16 and 39.84 um, since the
+       7 mm2 outline 2.4 and 20.16 um.
      - the top floorplan (partition origins on the grid), the top's detailed
        route
    * - C-3
@@ -254,7 +255,8 @@ timing were found sound.
        SRAMs with halos need 1.45 mm.
      - high
      - The window spans only the partitions' pin groups with a 10 um margin
-       (549.64 um), one SRAM west of it and two east, in one row.
+       (549.64 um, 529.96 um on the 7 mm2 outline), one SRAM west of it and
+       two east, in one row.
      - T-O1 (window and SRAM places at the first placement); the floorplan
        check's window rule on the final top (T-O4, in ``make signoff``)
    * - DR-10
@@ -285,7 +287,7 @@ timing were found sound.
        858.06 um. The arm at 79 rows (298.62 um, 6.993 mm2) did not close
        (T-O2) and is sized from its content at 99 rows (7.255 mm2).
      - the goals on ``die_area_um2``: the partition's met (O-7), the top's
-       open (signoff/pending)
+       met on the 7 mm2 outline (M-2)
 
 The first placement on the frozen outline found one more case. The top's own
 cells come to 539,359 um2 with scan flops, not the 0.31 mm2 of the estimate,
@@ -293,7 +295,8 @@ so at 79 rows they fill 91% of the arm's rows, and an arm sized from its
 content at 63% (about 374 um) gives a 7.26 mm2 die. The 79-row arm placed and
 globally routed without overflow (T-O1), but after the tree, repair on global
 routes filled its rows to 93.9% and legalization failed 322 sites short at
--0.876 ns (T-O2). The arm is now 99 rows and the top's die-area goal is open.
+-0.876 ns (T-O2). The arm was then sized at 99 rows, and the top's die-area
+goal stayed open until the outline of the next section.
 
 The first routing attempts on the frozen outline found one more case in the
 partition: with equal bands and a 20 um column gap, the nets that join the
@@ -301,3 +304,73 @@ bands west of the logic column (about 440) exceeded what TopMetal1 over the
 SRAM rows and the gap carry, and went round through the logic column. The
 bands now share their height by the logic they serve (62% north) and the
 column gap is 60 um (O-4).
+
+Narrow margins and channel
+--------------------------
+
+The outline that brings the top inside 7 mm2 (margins of 2.4 um, a 20.16 um
+channel, an arm of 88 rows) was reviewed in the same way, with the figures of
+its first layout. Strap landing on the partitions' contract straps in both
+placements, the feed points of the top's IR run, the pin sides, the channel
+width, the shared halo of the two east SRAMs, the partitions' distance from
+the die edge and the insertion delay were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - With TopMetal1 every fifth of a contract pitch, the arm's Metal1
+       rails carried 82.1% of their DC limit at 1.25 times peak power. The
+       arm's cells are denser, and its west end lies 590 um from the nearest
+       VSS strap, so its current runs east on Metal5 and the rails.
+     - high
+     - TopMetal1 every ninth of a contract pitch (73.5%), and a 20 um
+       TopMetal2 branch of each rail across the arm, joined to every arm
+       TopMetal1 strap of its rail. Wider or denser Metal5 broke its
+       spacing to the via stacks or the top's timing.
+     - the current-density script in ``make power``: 44.5% at the top
+       (I-4, in M-2)
+   * - DR-14
+     - ``cut_rows`` keeps the partitions' 10 um halo, so rows meant to come
+       to 2 um from the partitions did not exist.
+     - high
+     - The floorplan adds the rows between 2 and 10 um from the partitions,
+       outside the pin window and the SRAM halos (27,267 um2).
+     - the floorplan's ``ROWS`` line (8 rows added, T-O10), sign-off's
+       placement check (M-2)
+   * - DR-15
+     - The chip's straps must meet the block's ten TopMetal2 straps, which
+       no longer stand at one pitch: 347.09 um, and 327.41 um across the
+       channel.
+     - high
+     - The integration notes give the ten positions, and the top's IR run
+       takes its sources at them.
+     - the hand-off LEF's TopMetal2 pins against the integration notes
+       (H-3); the chip's own grid is the chip's to check
+   * - DR-16
+     - At about 84% of the rows in the arm, setup margin at the top is small
+       and an ECO on the routed database has little room.
+     - medium
+     - Global routes are judged before detailed routing, and the ECO stage
+       is timed on OpenROAD's extraction.
+     - sign-off slack, +0.142 ns setup and +0.109 ns hold (M-2); flat
+       timing at both corners, +0.098 ns and +0.094 ns (M-2)
+   * - DR-17
+     - The top's drop was measured without the partitions' power.
+     - medium
+     - The top's IR run follows the partition's sign-off in ``make
+       signoff``.
+     - the top's IR, 0.417% of 0.88%, and the two-level drop, 1.643% of 2%
+       at 1.25 times (I-4, in M-2)
+   * - DR-18
+     - Eleven south pins 1.44 um apart run 860 um up the channel, ``clk``
+       beside ``ring_clk``, and sign-off has no crosstalk check.
+     - low
+     - None. Listed as a weakness in the README.
+     - not covered

@@ -473,17 +473,25 @@ lies partly outside the core, so the floorplan measures 61.5% on the placed
 core (the halos inside the core come to 88,259 um2).
 
 The die is ``Wd = 2 Wp + C + 2 a`` wide, with ``Wp`` the partition width,
-``C`` the 39.84 um channel and ``a`` the 20.16 um margin on each side, that is
-3,470.88 um. It is ``Hd = 2 Hp + H_arm`` tall. The arm holds the top's own
+``C`` the 20.16 um channel and ``a`` the 2.4 um margin on each side, that is
+3,415.68 um. It is ``Hd = 2 Hp + H_arm`` tall. The arm holds the top's own
 cells and the row of three iso SRAMs with their halos (0.319 mm2). The top's
-own cells come to 539,359 um2 at the floorplan with scan flops, against the
+own cells come to 540,954 um2 at the floorplan with scan flops, against the
 0.31 mm2 of the plan's estimate, so the arm cannot be sized from its content
-at 63% inside the allowance. At 7 mm2 the arm can be at most 300.6 um tall:
-at 79 rows (298.62 um, a 6.993 mm2 die) the top's cells fill 91% of the arm's
-rows, and the layout did not take the repairs of global routing (run records,
-Outline at RTL freeze, T-O2). The arm is therefore sized from its content at
-about 63%: 99 rows (374.22 um), a 3470.88 x 2090.34 um die of 7.255 mm2, 3.6%
-over the chip floorplan's allowance. That miss is open (README, Status).
+at 63% inside the allowance. The channel carries only the eleven south pins'
+nets, and the margins hold no cells, so both are kept narrow and their width
+goes to the arm. At 7 mm2 the arm can then be at most 333.3 um tall, and we
+use 88 rows (332.64 um), a 3415.68 x 2048.76 um die of 6,997,909 um2. Outside
+the pin window the arm's rows come to 2 um from the partitions (27,267 um2
+more). The top's synthesized cells fill 71.4% of the arm's rows, and 79.7%
+with the cells that the tree and repair add, and the layout routes clean and
+signs off (run records, Outline at RTL freeze, T-O10, and Release, M-2).
+
+Two earlier arms bound this choice. With the channel at 39.84 um and the
+margins at 20.16 um, 7 mm2 left 79 rows, at which the top's cells filled 91%
+of the rows and the layout did not take the repairs of global routing (T-O2).
+An arm of 99 rows sized from its content at about 63% routed clean but gave a
+7.255 mm2 die (T-O3).
 
 Partition
 ~~~~~~~~~
@@ -540,8 +548,10 @@ Top
   center, and the ``rtr_*`` port registers at the east end.
 - No macro stands over the four partitions' pin groups at the arm's center,
   where all their ports meet. The window spans every partition signal and
-  clock pin with a 10 um margin (549.64 um). The three iso SRAMs stand in one
-  row, one west and two east of that window, pins facing the arm's logic.
+  clock pin with a 10 um margin (529.96 um). The three iso SRAMs stand in one
+  row, one west and two east of that window, pins facing the arm's logic. The
+  two east SRAMs share one 10 um halo between them, since two full halos do
+  not fit between the window and the die edge.
 - ``chn_*``, ``test_mode``, ``scan_en`` and ``scan_in`` are on the west edge,
   ``rtr_*`` and ``scan_out`` on the east edge. ``clk``, ``ring_clk``, the
   resets, ``ring_*`` and ``mbist_*`` are on the south edge at the channel.
@@ -552,13 +562,40 @@ Power grid
 TopMetal2 carries power only. The chip's five VDD and five VSS core straps run
 north-south over the block and drop in at its north and south edges. The block
 continues them as ten north-south TopMetal2 straps across its full height,
-each fed at both ends, which gives each rail ten feed points. Strap ``i`` (0 to 9)
-is at
+each fed at both ends, which gives each rail ten feed points. The straps are
+laid out on a reference die of ``Wr = 2 Wp + 39.84 + 2 x 20.16 = 3,470.88``
+um, the first outline at RTL freeze, on which the partitions' straps were
+fixed. There strap ``i`` (0 to 9) is at
 
-  x_i = Wd (2i + 1) / 20 + P / 4, with P = Wd / 10
+  r_i = Wr (2i + 1) / 20 + P / 4, with P = Wr / 10
 
-from the west edge, VDD for even ``i`` and VSS for odd ``i``. The formula is
-kept in ``flow/common/contract.tcl``, which both levels source.
+from the west edge, VDD for even ``i`` and VSS for odd ``i``. Straps 0 to 4
+lie over the west partitions and 5 to 9 over the east ones, and each moves
+with its partitions into the block's die: ``x_i = r_i - 17.76`` um for
+``i`` up to 4 and ``x_i = r_i - 37.44`` um from 5 on, the narrowing of the
+margin and of margin and channel. Every partition thus sees its straps where
+it always did, in both placements. The formula is kept in
+``flow/common/contract.tcl``, which both levels source.
+
+.. list-table:: TopMetal2 straps of the 3415.68 um die
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - strap
+     - x (um)
+     - rail
+   * - 0, 2, 4
+     - 242.56, 936.73, 1630.91
+     - VDD
+   * - 1, 3
+     - 589.64, 1283.82
+     - VSS
+   * - 5, 7, 9
+     - 1958.32, 2652.49, 3346.67
+     - VSS
+   * - 6, 8
+     - 2305.40, 2999.58
+     - VDD
 
 The quarter-pitch offset is there for the mirrored partitions. A pattern
 centered on the die maps strap ``i`` onto strap ``9 - i`` under the mirror,
@@ -580,6 +617,18 @@ away from the true ones.
   east-west on Metal5 and below. The arm's center and the partitions'
   multiplier columns are farthest from the feed, and the straps there are the
   widest.
+- In the arm, TopMetal1 straps stand every ninth of the reference pitch
+  (38.6 um), alternating rails, so that one of the right rail lies under
+  every TopMetal2 strap. Metal5 straps of 2.4 um lie between the rails every
+  three rows.
+- Each rail's TopMetal2 straps are 694 um apart, and the arm's west end lies
+  590 um from the nearest VSS strap. A 20 um TopMetal2 branch of each rail
+  therefore crosses the arm below the SRAMs (VSS 40 um and VDD 100 um above
+  the arm's south edge), cut 10 um short of the other rail's straps, and is
+  joined by TopVia2 to every arm TopMetal1 strap of its rail. Without the
+  branches the arm's Metal1 rails carried 73.5% of their DC limit at 1.25
+  times peak power, with them 44.4% on the same grid without the partitions'
+  current (run records, Outline at RTL freeze, T-O7).
 
 IR drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

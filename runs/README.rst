@@ -386,12 +386,66 @@ named by their folder under the cache, committed states by their commit.
      -
      -
      - worst port 0.196 ns of 0.3125
+   * - T-O7
+     - xpic_top
+     - worktree, scratch area/ and exp/vB
+     - final
+     - +0.090 / 0
+     - +0.112
+     - 0
+     -
+     - 6,997,909 um2 die, rows 78.4%
+   * - T-O9
+     - xpic_top
+     - worktree, scratch exp/vE to exp/vJ
+     - final, IR (five grids)
+     - -0.219 to +0.194
+     - +0.099 to +0.117
+     - 0
+     - 1,733 in one grid
+     - rails 82.1% down to 50.5% of the DC limit
+   * - T-O10
+     - xpic_top
+     - worktree, scratch exp/vK
+     - final, IR
+     - +0.141 / 0
+     - +0.109
+     - 0
+     - 0
+     - 6,997,909 um2 die, rails 44.4%
+   * - M-2
+     - both
+     - 4f028cd, clean checkout
+     - make signoff, 7 of 8 steps (top: record only)
+     - +0.142 / 0 (top), +0.098 (flat)
+     - +0.109 (top), +0.094 (flat)
+     - 0
+     - 0
+     - 6,997,909 um2 die, flat drop 1.643%
+   * - T-O11
+     - xpic_top
+     - 3f9ed35, clean checkout
+     - whole sign-off
+     - +0.142 / 0
+     - +0.109
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks
+   * - H-3
+     - xpic_top
+     - 3f9ed35, clean checkout
+     - hand-off views and read-back
+     -
+     -
+     -
+     -
+     - worst port 0.213 ns of 0.3125
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
-F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1, I-2, I-3), dft.rst (D-1, D-2, D-3), handoff.rst (H-1, H-2), release.rst (M-1, V-1),
+F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
 (E-1), signoff_top.rst (W-3, W-6, W-8, W-9), outline.rst (O-1 to O-7,
-T-O1 to T-O6). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
+T-O1 to T-O10). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
 arm xpic_top_routed_arm.png, and the routed partition xpic_beam_routed.png.
 signoff.csv holds the figures of the last recorded whole run of each level,
 which the sign-off's record check compares against.

@@ -89,3 +89,27 @@ O-6:
    handoff selftest: 10 of 10 cases as expected
 
 The limit is 0.3125 ns (5% of the period). The weaknesses of H-1 stand.
+
+H-3: the 7 mm2 outline
+----------------------
+
+``make handoff handoff-check handoff-selftest`` on the clean checkout of
+commit 3f9ed35 (the flow of 4f028cd) after ``make signoff`` (run M-2):
+
+::
+
+   PASS slow setup: 458 ports compared, worst difference -0.213 ns at scan_in[8]
+   PASS slow hold: 458 ports compared, worst difference +0.185 ns at scan_in[8]
+   PASS fast setup: 458 ports compared, worst difference -0.089 ns at scan_in[8]
+   PASS fast hold: 458 ports compared, worst difference +0.070 ns at scan_in[8]
+   liberty_readback: 24 passed, 0 failed
+   PASS xpic_top outline: (0,0;3415.68,2048.76) in both
+   lef_readback: 6 passed, 0 failed
+   handoff selftest: 10 of 10 cases as expected
+
+The limit is 0.3125 ns. The hand-off LEF's full-height TopMetal2 rectangles
+were read back against the integration notes' strap table: VDD at 242.56,
+936.73, 1630.91, 2305.40 and 2999.58 um and VSS at 589.64, 1283.82, 1958.32,
+2652.49 and 3346.67 um, 40 um wide but 60 um at 1630.91 and 1958.32, as the
+table gives. The flat reference for ``ring_clk`` arrives 0.927 to 1.025 ns
+after the pin at the slow corner and 0.373 to 0.412 ns at the fast one.

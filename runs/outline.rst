@@ -240,6 +240,120 @@ The only item left is the die area, which signoff/pending lists. Flat timing
 and insertion delay (T-3), scan shift and BIST on the final netlists (D-3),
 and the IR and current-density runs (I-3) ran on this layout too.
 
+T-O7: two more arms inside 7 mm2, judged at placement
+------------------------------------------------------
+
+The first kept the die width and the 79 rows of T-O2 and let the rows come
+to 2 um from the partitions outside the pin window. It placed the top's cells
+at 91.4% of the rows (589,847 um2 free), no better than T-O1, and was not
+routed. ``cut_rows`` keeps every macro's halo, the partitions' included, so
+the closer rows were never made (found by the review, DR-14).
+
+The second takes the width from the margins and the channel. Neither holds a
+cell: the margins only separate the partitions from the die edge, and the
+channel carries the eleven south pins' nets to the arm. The margins went from
+20.16 to 2.4 um and the channel from 39.84 to 20.16 um, a die 3415.68 um
+wide, so 7 mm2 leaves 88 rows (332.64 um, 6,997,909 um2). The partitions'
+contract straps stay where they were in partition coordinates, and the top's
+straps move with the west and east halves (Specification, Power grid), so the
+partition's layout is unchanged (its final DEF has the same checksum). The
+two east SRAMs share one halo, since two full halos no longer fit between the
+pin window and the east edge, and the south pins stand three sites apart to
+fit the channel.
+
+::
+
+   die 3415.68 x 2048.76 um, 6.998 mm2; arm 332.64 um; cells 540954 um2
+   ARM cells 78.4% of the rows, placement density 0.86
+   GLOBAL ROUTE overflow edges 0, setup -0.071 ns of the top's own paths, hold 0.088 ns
+   DETAILED ROUTE 0 violations
+   TIMING func slow setup 0.090 ns, fast hold 0.112 ns (final stage)
+
+T-O8: review of the 88-row layout
+---------------------------------
+
+The review of the new outline (design review, Narrow margins and channel)
+ran the current-density script on that layout's sign-off IR run: the arm's
+VSS Metal1 rail beside the TopMetal2 strap at 589.64 um carried 82.1% of its
+DC limit at 1.25 times peak power, against 70%. The same script gave 58.7% on
+the 99-row arm. The top's whole sign-off of that layout passed 28 checks and
+failed only ``lvs`` and ``levels``, which need the partition's own sign-off
+of the same GDS in the build folder, and ``record``, on the new outline's
+figures.
+
+T-O9: the arm's rails
+---------------------
+
+The current on the hot rails is not only that of their own cells. The arm's
+west end lies 590 um from the nearest VSS strap, and its current runs east to
+it on Metal5 and, in parallel, on the Metal1 rails. Each change below was
+laid out in full and its IR run read by the current-density script, without
+the partitions' current, which does not reach the arm's rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid of the arm
+     - rails' worst
+     - final setup
+     - result
+   * - TopMetal1 every fifth of a pitch (T-O7)
+     - 82.1%
+     - +0.090 ns
+     - over the limit
+   * - TopMetal1 every ninth, rows at 2 um from the partitions
+     - 73.5%
+     - +0.063 ns
+     - over the limit
+   * - as above, Metal5 every two rows
+     - not run
+     - -0.348 ns at global route
+     - stopped by the flow's gate
+   * - as above, Metal5 2.72 or 2.8 um wide
+     - 65.3% (2.8 um)
+     - +0.194 ns (2.8 um)
+     - 1,733 Metal5 spacing violations at the via stacks
+   * - TopMetal1 every ninth, a TopMetal2 branch of each rail
+     - 50.5%
+     - -0.219 ns
+     - ``u_iso`` adders late
+
+The branches take the east-west current onto TopMetal2. The last layout
+missed setup on the weight update of ``u_iso`` (``step_i`` to ``new_word``,
+24 gates deep), whose clock synthesis had met by 0.02 ns on its estimate, and
+each ECO round moved it further (+0.074, -0.008, -0.181, -0.219 ns).
+
+T-O10: the top synthesized with a margin
+----------------------------------------
+
+Synthesis keeps no margin of its own and trades spare time for area. The
+top is now synthesized with a late derate of 1.10 in place of the layout's
+1.05 (768,797 um2 at synthesis, 0.5% more), and the same floorplan gives:
+
+::
+
+   ECO after: setup slow 0.141 ns, hold fast 0.109 ns, 0 limit misses
+   ECO 1 rounds, router violations 0, antennas 0
+   FIGURE current_density_pct 44.4   (the arm's rails, without the partitions' current)
+
+Its layout is that of commit 4f028cd, which M-2 rebuilt from a clean
+checkout and signed off.
+
+Zero scan budget, tried again
+-----------------------------
+
+With sign-off 1.6d, the partition's func and mbist constraints were read
+once more with an outside delay of exactly 0 ns on the scan ports (a copy of
+the constraints in the build folder, ``--only sdc``). The check failed as in
+O-5:
+
+::
+
+   fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 5 more: [0, 0] ns against the mean clock arrival at slow_1p08V_125C (max above 0)
+   FAIL  sdc          28 of 32 items passed
+
+The scan ports keep their nominal 1 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -309,3 +423,15 @@ and the IR and current-density runs (I-3) ran on this layout too.
      - +0.127
      - 0
      - 7,255,319
+   * - T-O7
+     - global route, final
+     - -0.071, +0.090
+     - +0.088, +0.112
+     - 0
+     - 6,997,909
+   * - T-O10
+     - final
+     - +0.141
+     - +0.109
+     - 0
+     - 6,997,909

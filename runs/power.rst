@@ -138,9 +138,58 @@ cuts at a feed strap) and TopVia2 at the top's feed points (15.9%).
    PASS current density: worst 51.4% of the LEF limit      (partition, R0 run)
    PASS current density: worst 58.7% of the LEF limit      (top)
 
-Drop maps of I-3, drawn by flow/handoff/drop_map.py from each run's
+Drop maps of I-3 (the top's since redrawn for I-4), drawn by flow/handoff/drop_map.py from each run's
 voltage files (worst cell in each 10 um bin, dark blue at no drop to red at
 the level's share, white above it): xpic_beam_drop_vdd.png and
 xpic_beam_drop_vss.png (partition fed as placed R0, share 0.72%),
 xpic_top_drop_vdd.png and xpic_top_drop_vss.png (top, share 0.88%; the
 partitions are abstracts there and show no cells).
+
+I-4: both levels on the 7 mm2 outline
+-------------------------------------
+
+The power step of M-2 (commit 4f028cd, clean checkout). The partition's
+layout is that of I-3, and its runs give the same figures. The top now has
+a TopMetal1 strap every 38.6 um in the arm and a TopMetal2 branch of each
+rail across it (Specification, Power grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - I-3 (99-row top)
+     - I-4 (88-row top)
+     - limit
+   * - partition, R0 feeds / MY feeds
+     - 0.528% / 0.514%
+     - 0.528% / 0.514%
+     - 0.72%
+   * - top, VDD / VSS
+     - 0.369% / 0.562%
+     - 0.238% / 0.417%
+     - 0.88%
+   * - both levels at 1.25 times (worst partition copy)
+     - 1.579%
+     - 1.643% (VSS, ``u_beam0``)
+     - 2%
+   * - current density, partition / top
+     - 51.4% / 58.7%
+     - 51.4% / 44.5%
+     - 70%
+
+::
+
+   VSS  u_beam0   N      r0         1.86     9.44   589.64    6.33  1.314   1.643  hold14344
+   PASS flat drop: worst 1.643% at 1.25 times the workload (budget 2%)
+   VSS  Metal1     wire   44.5% of 1 mA/um at (267.61, 865.62)-(267.87, 865.62), 0.196 mA on 0.44 um
+   VSS  TopMetal1  wire   30.3% of 15 mA/um at (589.64, 2037.21)-(589.64, 2043.09), 45.5 mA on 10 um
+   VSS  TopVia2    via    15.7% of 10 mA per cut at (589.64, 1.285), 15.7 mA over 10 of 2185 cuts
+
+The two-level drop rose by 0.064 points. Its worst point is now the top's
+VSS strap at 589.64 um over ``u_beam0``, 9.44 mV at the partition's landing,
+against 8.82 mV at the strap at 1301.58 um in I-3; the cause was not traced
+further. The top's own worst drop fell with the branches. Power
+is 596.7 mW. The top's drop maps (xpic_top_drop_vdd.png and
+xpic_top_drop_vss.png) are now those of I-4; the partition's stay those of
+I-3, whose layout it is.
+

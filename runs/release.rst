@@ -110,3 +110,55 @@ The top's goals item fails on ``die_area_um2`` (7.2553e+06, at most 7e+06):
 the release bars take the pending row as a failure. Both release runs note
 that the kit's extra DRC rules were not run for a release of over 10,000
 cells.
+
+M-2: make signoff on the 7 mm2 outline
+--------------------------------------
+
+Commit 4f028cd cloned into an empty folder with an empty build folder, and
+``make signoff THREADS=10`` alone, with an empty HOME. The partition's final
+DEF has the same checksum as that of O-6, and the top's as that of the run
+that chose its layout (T-O10).
+
+::
+
+   STEP PASS xpic_beam-signoff (986 s)    SIGNOFF PASS xpic_beam: 30 passed
+   STEP FAIL xpic_top-signoff (2091 s)    SIGNOFF FAIL xpic_top (not signed off): 30 passed; failed: record
+                                          fail core_area_um2: 1.1097e+06, recorded as 1.2195e+06
+                                          fail die_area_um2: 6.9979e+06, recorded as 7.2553e+06
+   STEP PASS flat (192 s)                 setup +0.098 ns, hold +0.094 ns; insertion 1.935 to 2.660 ns
+   STEP PASS dft (18 s)                   8 of 8 and 42 of 42 chains shift; BIST passes
+   STEP PASS power (721 s)                current density 51.4% / 44.5%; flat drop 1.643% (budget 2%)
+   STEP PASS final-floorplan-xpic_beam (15 s)
+   STEP PASS final-floorplan-xpic_top (13 s)
+   STEP PASS ci-fourstate (3 s)
+   7 passed, 1 failed
+
+The top's run passed every other check: DRC, LVS, routing, slack (setup
++0.142 ns, hold +0.109 ns), gate-level runs 24 of 24, IR (VDD 0.238%, VSS
+0.417% of 0.88%) and both goals (die 6.9979e+06 um2, at most 7e+06). The
+record check holds the figures within 2% of runs/signoff.csv, which still
+held those of the 99-row top. They were written by sign-off's own ``--record``
+on the same build (size, power, slack, exceptions, constrained, parasitics,
+routing, goals, design and placement) and committed as 3f9ed35, which changes
+nothing else.
+
+T-O11: the top's whole sign-off on the recorded figures
+-------------------------------------------------------
+
+The same build as M-2, its checkout moved to 3f9ed35, and the top's whole
+sign-off run again:
+
+::
+
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  slack        69 of 69 items passed   (setup +0.142 ns, hold +0.109 ns)
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed     (VDD 0.238%, VSS 0.417% of 0.88)
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        2 of 2 items passed     (die_area_um2 6.9979e+06, at most 7e+06)
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS xpic_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+With the partition's SIGNOFF PASS of M-2 on the same GDS (``levels`` passes),
+both levels are signed off.
