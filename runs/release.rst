@@ -162,3 +162,25 @@ sign-off run again:
 
 With the partition's SIGNOFF PASS of M-2 on the same GDS (``levels`` passes),
 both levels are signed off.
+
+M-3: make signoff on the final commit
+-------------------------------------
+
+Commit 60c4062 cloned into an empty folder with an empty build folder, and
+``make signoff THREADS=6`` alone, with a separate HOME. Both final DEFs have
+the same checksums as those of M-2.
+
+::
+
+   STEP PASS xpic_beam-signoff (1123 s)   SIGNOFF PASS xpic_beam: 30 passed
+   STEP PASS xpic_top-signoff (2484 s)    SIGNOFF PASS xpic_top: 31 passed
+   STEP PASS flat (200 s)                 setup +0.098 ns, hold +0.094 ns; insertion 1.935 to 2.660 ns
+   STEP PASS dft (17 s)
+   STEP PASS power (762 s)                current density 51.4% / 44.5%; flat drop 1.643% (budget 2%)
+   STEP PASS final-floorplan-xpic_beam (12 s)
+   STEP PASS final-floorplan-xpic_top (13 s)
+   STEP PASS ci-fourstate (3 s)
+   8 passed, 0 failed
+
+A clean clone of the same commit with an empty HOME also passed ``.ci/run``,
+13 of 13 steps, in 23 minutes.
