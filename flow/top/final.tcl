@@ -60,11 +60,7 @@ if {[info exists ::env(FINAL_VIEW)]} {
   define_corners $corner
   read_liberty -corner $corner $cell_lib($corner)
   read_liberty -corner $corner $sram_lib($corner)
-  if {$beam_lib($corner) ne ""} {
-    read_liberty -corner $corner $beam_lib($corner)
-  } else {
-    puts "VIEW $corner without a partition view: paths through the partitions are left out"
-  }
+  read_liberty -corner $corner $beam_lib($corner)
   read_db $build_dir/6_final.odb
   read_spef -corner $corner $spef_file($corner)
   set ::clock_tree_built 1
@@ -107,16 +103,9 @@ extract_corners $build_dir/6_final.def $views/$design [list $beam_lef]
 # GDS
 # The partitions' layout goes in from their own GDS, which brings its own
 # copy of the kit's SRAM cells, renamed by the reader with a $ suffix. Some
-# of those cells are empty in the kit. Without the partition's GDS its cells
-# stay empty, and the GDS is not the chip's.
-set gds_cells [list --gds $cell_gds --gds $sram_gds]
+# of those cells are empty in the kit.
+set gds_cells [list --gds $cell_gds --gds $sram_gds --gds $beam_gds]
 set empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$\d+)?}
-if {$beam_gds ne ""} {
-  lappend gds_cells --gds $beam_gds
-} else {
-  append empty_cells {|xpic_beam}
-  puts "GDS without the partitions' layout: no GDS of xpic_beam in $beam_dir"
-}
 exec $::env(PYTHON_EXE) flow/common/merge_gds.py \
   --def $build_dir/6_final.def --tech $platform_dir/sg13g2.lyt \
   --lef $tech_lef --lef $cell_lef --lef $sram_lef --lef $beam_lef {*}$gds_cells \

@@ -1,38 +1,24 @@
 # PARTITION VIEWS
-# Each view is the newest of the partition's build folder and its views
-# folder. BEAM_DIR names another build folder, BEAM_LEF another LEF. Without
-# timing views the partitions are black boxes: paths into and out of them go
-# untimed, and their clock tree is taken as beam_clock_latency.
+# Every stage of the top reads the partition's final views, so that the top's
+# layout does not depend on the order in which the levels were built.
+# BEAM_DIR names another build folder, BEAM_LEF another LEF.
 set beam_dir [file join [file dirname $build_dir] xpic_beam]
 if {[info exists ::env(BEAM_DIR)]} {
   set beam_dir $::env(BEAM_DIR)
 }
-
-proc newest_file {paths} {
-  set found {}
-  foreach path $paths {
-    if {[file exists $path]} {
-      lappend found [list [file mtime $path] $path]
-    }
-  }
-  if {[llength $found] == 0} {
-    return ""
-  }
-  return [lindex [lsort -integer -index 0 $found] end 1]
-}
-
-set beam_lef [newest_file [list $beam_dir/xpic_beam.lef $beam_dir/views/xpic_beam.lef]]
+set beam_lef $beam_dir/views/xpic_beam.lef
 if {[info exists ::env(BEAM_LEF)]} {
   set beam_lef $::env(BEAM_LEF)
 }
-if {$beam_lef eq ""} {
-  error "no LEF of xpic_beam in $beam_dir"
-}
 foreach corner {slow typ fast} {
-  set beam_lib($corner) [newest_file [list $beam_dir/xpic_beam_$corner.lib $beam_dir/views/xpic_beam.$corner.lib]]
+  set beam_lib($corner) $beam_dir/views/xpic_beam.$corner.lib
 }
-set beam_gds [newest_file [list $beam_dir/6_final.gds $beam_dir/views/xpic_beam.gds]]
-set beam_timed [expr {$beam_lib(slow) ne "" && $beam_lib(fast) ne ""}]
+set beam_gds $beam_dir/views/xpic_beam.gds
+foreach path [list $beam_lef $beam_lib(slow) $beam_lib(typ) $beam_lib(fast) $beam_gds] {
+  if {![file exists $path]} {
+    error "no $path: the partition's final stage must run before the top"
+  }
+}
 
 # PARASITICS
 # The slow and fast corners take all capacitance 12 percent up and down, a
@@ -75,20 +61,13 @@ proc write_corner_spefs {stem} {
   }
 }
 
-# Clock tree inside the partition until its timing view gives it.
-set beam_clock_latency 2.2
-
 proc read_beam_views {} {
-  global beam_lef beam_lib beam_timed
+  global beam_lef beam_lib
   read_lef $beam_lef
-  if {$beam_timed} {
-    foreach corner {slow fast} {
-      read_liberty -corner $corner $beam_lib($corner)
-    }
-    puts "PARTITION views $beam_lef $beam_lib(slow) $beam_lib(fast)"
-  } else {
-    puts "PARTITION abstract $beam_lef without timing views: partitions are black boxes"
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $beam_lib($corner)
   }
+  puts "PARTITION views $beam_lef $beam_lib(slow) $beam_lib(fast)"
 }
 
 # Mean of the partition's early and late clock tree delay at a clock pin slew,
@@ -181,15 +160,12 @@ proc find_clock_sinks {} {
 }
 
 # Leaf latency of a partition: its clock pin plus the tree inside, which its
-# slow view gives once there is one.
+# slow view gives.
 proc beam_leaf_arrival {} {
-  global beam_pins beam_timed beam_clock_latency
+  global beam_pins
   set pin_arrival [mean_arrival $beam_pins slow]
-  if {$beam_timed} {
-    set slew [tcl::mathfunc::max {*}[lmap pin $beam_pins {get_property $pin slew_max}]]
-    return [expr {$pin_arrival + [beam_tree_latency $slew]}]
-  }
-  return [expr {$pin_arrival + $beam_clock_latency}]
+  set slew [tcl::mathfunc::max {*}[lmap pin $beam_pins {get_property $pin slew_max}]]
+  return [expr {$pin_arrival + [beam_tree_latency $slew]}]
 }
 
 proc sram_lead {} {
