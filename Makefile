@@ -37,13 +37,14 @@ FLOW_COMMON := $(filter-out $(FLOW_LATE),$(wildcard flow/common/*.tcl flow/commo
 $(foreach level,$(LEVELS),$(eval $(level)_eco_inputs += $(FLOW_LATE) $(wildcard flow/$($(level)_flow)/eco_reroute.txt)))
 $(foreach level,$(LEVELS),$(eval $(level)_final_inputs += flow/common/extract.tcl))
 
-# The top places the partition by its abstract.
-xpic_top_floorplan_after := $(BUILD)/xpic_beam/3_place.odb
-xpic_top_floorplan_inputs := $(BUILD)/xpic_beam/xpic_beam.lef
-xpic_top_place_inputs := $(BUILD)/xpic_beam/xpic_beam.lef
-# The clock tree and later stages time the partitions by their views.
-xpic_top_cts_after := $(BUILD)/xpic_beam/6_final.odb
-xpic_top_cts_inputs := $(wildcard $(BUILD)/xpic_beam/views/*.lib $(BUILD)/xpic_beam/views/*.lef)
+# Every stage of the top reads the partition's final abstract and timing
+# views.
+beam_timing_views := $(foreach corner,slow typ fast,$(BUILD)/xpic_beam/views/xpic_beam.$(corner).lib)
+$(beam_timing_views): $(BUILD)/xpic_beam/6_final.odb ;
+beam_views := $(BUILD)/xpic_beam/views/xpic_beam.lef $(beam_timing_views)
+xpic_top_floorplan_after := $(BUILD)/xpic_beam/6_final.odb
+$(foreach stage,floorplan place cts,$(eval xpic_top_$(stage)_inputs := $(beam_views)))
+xpic_top_final_inputs += $(BUILD)/xpic_beam/views/xpic_beam.gds
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes: the stamp is
@@ -168,7 +169,13 @@ signoff:
 $(LEVELS:%=%-signoff): %-signoff: $(BUILD)/%/6_final.odb
 	$(call signoff_full,$*)
 
-xpic_top-signoff: xpic_beam-signoff
+# The top's run reads the partition's report of the same layout, and compares
+# the hand-off views just built with the committed manifest. The partition's
+# run is made here only when its report is missing.
+xpic_top-signoff: $(BUILD)/handoff/MANIFEST.txt | $(BUILD)/signoff/xpic_beam/report.json
+
+$(BUILD)/signoff/xpic_beam/report.json:
+	$(MAKE) --no-print-directory xpic_beam-signoff
 
 # Utilization, keep-outs, pin sides, channels, chain tracing and balance on
 # each level's final layout.
