@@ -67,15 +67,16 @@ $(HANDOFF)/%.pg.v: $(BUILD)/%/6_final.odb flow/handoff/power_netlist.tcl
 
 handoff_files += $(foreach level,$(HANDOFF_TOP) $(HANDOFF_PARTITION),$(HANDOFF)/$(level).pg.v)
 
-# README
-$(HANDOFF)/README.txt: $(handoff_files) flow/handoff/manifest.py
-	python3 flow/handoff/manifest.py --folder $(HANDOFF) --out $@ \
+# README AND MANIFEST
+$(HANDOFF)/README.txt $(HANDOFF)/MANIFEST.txt &: $(handoff_files) flow/handoff/manifest.py
+	python3 flow/handoff/manifest.py --folder $(HANDOFF) --out $(HANDOFF)/README.txt \
+	  --manifest $(HANDOFF)/MANIFEST.txt \
 	  --top $(HANDOFF_TOP) --partition $(HANDOFF_PARTITION) --instances "$(HANDOFF_INSTANCES)" \
 	  --modes "$(HANDOFF_MODES)" \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF)/$(HANDOFF_TOP).$(corner).lib \
 	    $(handoff_cell_lib_$(corner)) $(handoff_sram_lib_$(corner)))
 
-handoff: $(HANDOFF)/README.txt
+handoff: $(HANDOFF)/README.txt $(HANDOFF)/MANIFEST.txt
 
 # READ-BACK
 # The views as a chip team reads them: the top's model against flat timing of

@@ -26,7 +26,7 @@ expect() {
       return
     fi
   done
-  echo "OK   $name: $(grep -E '^(FAIL|lef_readback|liberty_readback)' "$log" | head -n 1)"
+  echo "OK   $name: $(grep -E '^(FAIL|lef_readback|liberty_readback|README)|^  [a-z_.]+: ' "$log" | head -n 1)"
 }
 
 damage() {
@@ -117,6 +117,52 @@ else
     expect lib_input fail $? "$scratch/lib_input.log" "^FAIL fast setup: .*chn_vq\[5\] -[01]\.[0-9]* ns" \
       "^FAIL fast hold: .*chn_vq\[5\] -[01]\.[0-9]* ns"
   }
+
+  # MANIFEST
+  # Folders of links to the views, with one view replaced by a copy that
+  # carries a date or a path of the build.
+  manifest_check() {
+    local log=$1 folder=$2
+    python3 flow/handoff/manifest.py --folder "$folder" --out "$folder/README.txt" \
+      --manifest "$folder/MANIFEST.txt" --top xpic_top --partition xpic_beam \
+      --instances "u_beam0 u_beam1 u_beam2 u_beam3" --modes "func shift mbist" \
+      --corner slow "$folder/xpic_top.slow.lib" \
+        "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
+      > "$log" 2>&1
+  }
+  linked_views() {
+    local folder=$1
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    for file in "$handoff"/*; do
+      case $file in */README.txt|*/MANIFEST.txt) ;; *) ln -s "$file" "$folder/" ;; esac
+    done
+  }
+
+  linked_views "$scratch/manifest_good"
+  manifest_check "$scratch/manifest_good.log" "$scratch/manifest_good"
+  expect manifest_good pass $? "$scratch/manifest_good.log" "^README "
+
+  linked_views "$scratch/manifest_spef"
+  rm "$scratch/manifest_spef/xpic_top.typ.spef"
+  sed '3s/^\*DATE ""$/*DATE "12:00:00 Friday December 25, 2026"/' "$handoff/xpic_top.typ.spef" \
+    > "$scratch/manifest_spef/xpic_top.typ.spef"
+  manifest_check "$scratch/manifest_spef.log" "$scratch/manifest_spef"
+  expect manifest_spef fail $? "$scratch/manifest_spef.log" "xpic_top.typ.spef: the SPEF header carries a date"
+
+  linked_views "$scratch/manifest_gds"
+  rm "$scratch/manifest_gds/xpic_beam.gds"
+  $python -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); layout.write(sys.argv[2])' \
+    "$handoff/xpic_beam.gds" "$scratch/manifest_gds/xpic_beam.gds"
+  manifest_check "$scratch/manifest_gds.log" "$scratch/manifest_gds"
+  expect manifest_gds fail $? "$scratch/manifest_gds.log" "xpic_beam.gds: the library header carries a date"
+
+  linked_views "$scratch/manifest_path"
+  rm "$scratch/manifest_path/xpic_top_func.sdc"
+  { cat "$handoff/xpic_top_func.sdc"; echo "# $scratch/manifest_path"; } > "$scratch/manifest_path/xpic_top_func.sdc"
+  manifest_check "$scratch/manifest_path.log" "$scratch/manifest_path"
+  expect manifest_path fail $? "$scratch/manifest_path.log" "xpic_top_func.sdc: it names "
 fi
 
 echo "handoff selftest: $((cases - failed)) of $cases cases as expected"

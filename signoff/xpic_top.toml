@@ -88,3 +88,10 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 sources.VDD = [["TopMetal2", 242.56, 1], ["TopMetal2", 242.56, 2047.76], ["TopMetal2", 936.73, 1], ["TopMetal2", 936.73, 2047.76], ["TopMetal2", 1630.91, 1], ["TopMetal2", 1630.91, 2047.76], ["TopMetal2", 2305.40, 1], ["TopMetal2", 2305.40, 2047.76], ["TopMetal2", 2999.58, 1], ["TopMetal2", 2999.58, 2047.76]]
 sources.VSS = [["TopMetal2", 589.64, 1], ["TopMetal2", 589.64, 2047.76], ["TopMetal2", 1283.82, 1], ["TopMetal2", 1283.82, 2047.76], ["TopMetal2", 1958.32, 1], ["TopMetal2", 1958.32, 2047.76], ["TopMetal2", 2652.49, 1], ["TopMetal2", 2652.49, 2047.76], ["TopMetal2", 3346.67, 1], ["TopMetal2", 3346.67, 2047.76]]
+
+# HAND-OFF VIEWS
+# The manifest of the released views, against the one that make handoff
+# writes from this checkout.
+[[rebuilt]]
+committed = "runs/handoff_manifest.txt"
+built = "build/handoff/MANIFEST.txt"

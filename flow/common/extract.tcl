@@ -14,8 +14,15 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $stem.typ.spef
 
 # CORNERS
+# The date line is left empty, so that the same layout gives the same bytes.
 set channel [open $stem.typ.spef]
 set spef [read $channel]
+close $channel
+if {[regsub {\*DATE "[^"\n]*"} $spef {*DATE ""} spef] != 1} {
+  error "no DATE line in $stem.typ.spef"
+}
+set channel [open $stem.typ.spef w]
+puts -nonewline $channel $spef
 close $channel
 if {![regexp {\*C_UNIT ([0-9.eE+-]+) (\w+)} $spef -> unit_value unit_name]} {
   error "no C_UNIT in $stem.typ.spef"

@@ -58,5 +58,9 @@ for info in layout.layer_infos():
 if pins == 0:
     sys.exit("no pin shapes on any pin layer")
 
-layout.write(args.output)
+# The stream carries no timestamps, so that the same layout gives the same
+# bytes.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.output, save_options)
 print(f"GDS {args.output}: {len(list(top.called_cells()))} cells below {args.top}, {pins} pin shapes")
