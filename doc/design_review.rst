@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it step by step, recomputed its budgets, and reported only
-faults that they could show with a failing case. Each fault was fixed in the
+The plan was reviewed before any design work from the requirements and the
+plan alone, by failing cases. Concrete cases were worked through it step by
+step and its budgets recomputed, and only faults that a failing case could
+show were reported. Each fault was fixed in the
 plan, and the table names the test or run that covers the fix.
 
 The first round found sound, on recomputation, the SRAM read path with its

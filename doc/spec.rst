@@ -450,7 +450,7 @@ frozen RTL, and stands in the floorplan scripts as fixed numbers.
 
    * - item
      - figure
-   * - cells at synthesis, scan flops included (27,248 cells)
+   * - cells at synthesis, scan flops included (27,445 cells, 27,248 without buffers and ties)
      - 464,468 um2
    * - cells at 63%
      - 737,251 um2
