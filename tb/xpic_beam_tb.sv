@@ -413,6 +413,7 @@ module xpic_beam_tb;
 
   localparam int LATENCY = 5;
   localparam int READY_LIMIT = 272;
+  localparam int READY_EARLIEST = 12 + 256;  // drain wait and one write per word
   localparam int RESET_SYNC_ALLOWANCE = 3;   // release edges of the reset synchronizer
   localparam int READY_FALL_LIMIT = 16;
   localparam int RELEASE_GAP = 8;            // no input while the reset synchronizer releases
@@ -555,6 +556,9 @@ module xpic_beam_tb;
       end
       READY_INIT: begin
         if (sts_ready === 1'b1) begin
+          if (cycle - ready_request_cycle < 1 + READY_EARLIEST)
+            fail($sformatf("sts_ready rose %0d cycles after the request, before the wait and 256 words",
+                           cycle - 1 - ready_request_cycle));
           ready_state = READY_HIGH;
           ready_rise_cycle = cycle;
           if (cycle - ready_request_cycle > ready_cycles_max)

@@ -9,7 +9,11 @@ module xpic_tb;
   localparam int  LATENCY     = 12;    // chn_* edge to rtr_* edge for a sample released at age 0
   localparam int  MODEL_LAG   = 48;    // the model runs this many cycles behind the ports
   localparam int  REINIT_GAP  = 64;    // quiet cycles that mark an initialization in traffic
+  localparam int  INIT_WAIT   = 12;    // write-backs drain before the first initialization write
   localparam int  INIT_CYCLES = 256;   // every initialization writes 256 words
+  localparam int  READY_LIMIT = 272;   // initialization request to sts_ready
+  localparam int  RING_ACT    = 4;     // clk cycles from the update edge to the register load
+  localparam int  AGE_LIMIT   = 5;     // oldest age at which a buffered sample is released
   localparam real RING_PERIOD = 50.3;  // 20 MHz within 1%, so the clocks drift against each other
   localparam real RING_PHASE  = 3.7;
   localparam int  RING_HOLD   = 8;     // transfer time in ring_clk cycles
@@ -599,15 +603,18 @@ module xpic_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic wait_window_closed(int limit);
+  task automatic wait_window_closed(int limit, int latest = 0);
     longint closed;
     closed = windows_closed;
     for (int i = 0; i < limit && windows_closed == closed; i++)
       @(negedge clk);
     if (windows_closed == closed)
       fail($sformatf("no valid output within %0d cycles after the initialization or reset", limit));
-    else if (reinit_cycles < INIT_CYCLES)
-      fail($sformatf("outputs resumed %0d cycles after the event, before 256 words can be initialized", reinit_cycles));
+    else if (reinit_cycles < INIT_WAIT + INIT_CYCLES)
+      fail($sformatf("outputs resumed %0d cycles after the event, before the %0d-cycle wait and 256 words",
+                     reinit_cycles, INIT_WAIT));
+    else if (latest > 0 && reinit_cycles > latest)
+      fail($sformatf("outputs resumed %0d cycles after the event, later than %0d", reinit_cycles, latest));
     else
       note($sformatf("outputs resumed %0d cycles after the event", reinit_cycles));
   endtask
@@ -1096,7 +1103,9 @@ module xpic_tb;
         open_window(WINDOW_INIT);
       end
     join
-    wait_window_closed(2000);
+    // The load comes at most 4 cycles after the update edge, sts_ready at most 272 after
+    // the request, and the first group out at most 12 + 5 after its oldest sample.
+    wait_window_closed(2000, RING_ACT + READY_LIMIT + LATENCY + AGE_LIMIT);
     run_traffic(600);
 
     // memory BIST in traffic
