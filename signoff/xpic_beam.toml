@@ -76,3 +76,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/sram_no_bypass.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/init_no_wait.patch"
+fails = "bench:run/test=init"
+
+[[fault]]
+patch = "tests/faults/init_no_wait_only.patch"
+fails = "bench:run/test=init"
+
+[[fault]]
+patch = "tests/faults/direct_error_sum.patch"
+fails = "bench:run/test=converge"
+
+[[fault]]
+patch = "tests/faults/history_at_c2.patch"
+fails = "bench:run/test=hazard"
+
+# COMMAND FAULTS
+[[fault]]
+name = "short_core"
+build = "python3 tests/faults/drop_rows.py build/xpic_beam/6_final.def build/xpic_beam/6_final.def --rows 10"
+command = "LEVEL=xpic_beam DEF=build/xpic_beam/6_final.def openroad -exit -no_init checks/floorplan.tcl"
+says = "FAIL utilization:"
+needs = ["build/xpic_beam/6_final.def"]
+
+# A copy keeps only the report of a sign-off run, so the IR run is made again
+# before its currents are judged.
+[[fault]]
+name = "narrow_rails"
+build = "python3 tests/faults/narrow_wires.py build/xpic_beam/6_final.def build/xpic_beam/6_final.def --net VDD --layer Metal1 --factor 0.6"
+command = "signoff run signoff/xpic_beam.toml --only power,ir -j 4 --out build/signoff/xpic_beam.r0 && python3 checks/current_density.py build/signoff/xpic_beam.r0"
+says = "FAIL current density:"
+needs = ["build/xpic_beam/6_final.def"]

@@ -95,3 +95,99 @@ sources.VSS = [["TopMetal2", 589.64, 1], ["TopMetal2", 589.64, 2047.76], ["TopMe
 [[rebuilt]]
 committed = "runs/handoff_manifest.txt"
 built = "build/handoff/MANIFEST.txt"
+
+# FAULTS
+# Each patch below rebuilds the top's bench, about four minutes, so these
+# run at a release.
+[[fault]]
+patch = "tests/faults/ring_reset_config.patch"
+release = true
+fails = "bench:run/test=reset_ring"
+
+[[fault]]
+patch = "tests/faults/ring_toggle.patch"
+release = true
+fails = "bench:run/test=init_bist"
+
+[[fault]]
+patch = "tests/faults/align_window8.patch"
+release = true
+fails = "bench:run/test=align"
+
+[[fault]]
+patch = "tests/faults/iso_no_init.patch"
+release = true
+fails = "bench:run/test=init_bist"
+
+[[fault]]
+patch = "tests/faults/ring_reset_loads.patch"
+release = true
+fails = "bench:run/test=reset_xfer"
+
+[[fault]]
+patch = "tests/faults/align_wait_all.patch"
+release = true
+fails = "bench:run/test=align"
+
+[[fault]]
+patch = "tests/faults/bist_reopen_ready.patch"
+release = true
+fails = "bench:run/test=init_bist"
+
+# COMMAND FAULTS
+# A copy keeps only the report of a sign-off run, so the IR runs are made
+# again before their currents and drops are judged.
+[[fault]]
+name = "narrow_top_rails"
+build = "python3 tests/faults/narrow_wires.py build/xpic_top/6_final.def build/xpic_top/6_final.def --net VSS --layer Metal1 --factor 0.5"
+command = "signoff run signoff/xpic_top.toml --only power,ir -j 4 --out build/signoff/xpic_top.ir && python3 checks/current_density.py build/signoff/xpic_top.ir"
+says = "FAIL current density:"
+needs = ["build/xpic_top/6_final.def", "build/xpic_beam/views/xpic_beam.gds"]
+release = true                 # the top's IR run, 6 minutes
+
+[[fault]]
+name = "narrow_top_straps"
+build = "python3 tests/faults/narrow_wires.py build/xpic_top/6_final.def build/xpic_top/6_final.def --net VSS --layer TopMetal2 --factor 0.5"
+command = "signoff run signoff/xpic_beam.toml --only power,ir -j 4 --out build/signoff/xpic_beam.r0 && signoff run signoff/xpic_beam.toml --only power,ir -D placement=my -j 4 --out build/signoff/xpic_beam.my && signoff run signoff/xpic_top.toml --only power,ir -j 4 --out build/signoff/xpic_top.ir && python3 checks/flat_ir.py build/signoff/xpic_top.ir --r0 build/signoff/xpic_beam.r0 --my build/signoff/xpic_beam.my"
+says = "FAIL flat drop:"
+needs = ["build/xpic_top/6_final.def", "build/xpic_beam/6_final.def", "build/xpic_beam/views/xpic_beam.gds"]
+release = true                 # three IR runs, 10 minutes
+
+[[fault]]
+name = "hidden_boundary"
+build = "python3 tests/cases/flat_damage.py --netlist build/xpic_beam/views/xpic_beam.v --spef build/xpic_beam/views/xpic_beam.slow.spef --top-netlist build/xpic_top/views/xpic_top.v --constraints constraints --out build/faults/flat && cp build/faults/flat/false_path/xpic_top_common.sdc constraints/"
+command = "THREADS=6 sta -no_splash -exit checks/flat_timing.tcl"
+says = "FAIL func slow setup top_to_partition: no paths"
+needs = ["build/xpic_top/views/xpic_top.v", "build/xpic_top/views/xpic_top.slow.spef", "build/xpic_top/views/xpic_top.fast.spef",
+         "build/xpic_beam/views/xpic_beam.v", "build/xpic_beam/views/xpic_beam.slow.spef", "build/xpic_beam/views/xpic_beam.fast.spef"]
+
+# The top's root clock buffer sees 373 ps at the slow corner.
+[[fault]]
+name = "clock_slew_limit"
+build = "python3 tests/cases/flat_damage.py --netlist build/xpic_beam/views/xpic_beam.v --spef build/xpic_beam/views/xpic_beam.slow.spef --top-netlist build/xpic_top/views/xpic_top.v --constraints constraints --out build/faults/flat --clock-slew 0.3 && cp build/faults/flat/clock_slew/xpic_top_common.sdc constraints/"
+command = "THREADS=6 sta -no_splash -exit checks/insertion_delay.tcl"
+says = "FAIL func slow clock slew:"
+needs = ["build/xpic_top/views/xpic_top.v", "build/xpic_top/views/xpic_top.slow.spef", "build/xpic_top/views/xpic_top.fast.spef",
+         "build/xpic_beam/views/xpic_beam.v", "build/xpic_beam/views/xpic_beam.slow.spef", "build/xpic_beam/views/xpic_beam.fast.spef"]
+
+[[fault]]
+name = "crossed_chains"
+build = "python3 tests/cases/scan_damage.py xpic_top build/xpic_top/views/xpic_top.v build/xpic_top/views/xpic_top.v --beam-netlist build/xpic_beam/views/xpic_beam.v --kind swap --chains 32,33 --position 100"
+command = "python3 checks/scan_shift.py xpic_top --netlist build/xpic_top/views/xpic_top.v --beam-netlist build/xpic_beam/views/xpic_beam.v"
+says = "FAIL chain 32:"
+needs = ["build/xpic_top/views/xpic_top.v", "build/xpic_beam/views/xpic_beam.v"]
+
+[[fault]]
+name = "late_output_arc"
+build = "python3 tests/cases/handoff_damage.py lib-arc build/handoff/xpic_top.slow.lib build/handoff/xpic_top.slow.lib --pin 'rtr_hi[0]' --delta 1.0"
+command = "HANDOFF=build/handoff FLAT_CONSTRAINTS=build/handoff READBACK_OUT=build/handoff_check THREADS=4 TOP_NETLIST=build/handoff/xpic_top.v BEAM_NETLIST=build/handoff/xpic_beam.v TOP_SPEF_SLOW=build/handoff/xpic_top.slow.spef TOP_SPEF_FAST=build/handoff/xpic_top.fast.spef BEAM_SPEF_SLOW=build/handoff/xpic_beam.slow.spef BEAM_SPEF_FAST=build/handoff/xpic_beam.fast.spef sta -no_splash -exit checks/liberty_readback.tcl"
+says = "FAIL slow setup:"
+needs = ["build/handoff/xpic_top.v", "build/handoff/xpic_beam.v", "build/handoff/xpic_top.slow.lib", "build/handoff/xpic_top.fast.lib",
+         "build/handoff/xpic_top.slow.spef", "build/handoff/xpic_top.fast.spef", "build/handoff/xpic_beam.slow.spef", "build/handoff/xpic_beam.fast.spef"]
+
+[[fault]]
+name = "shifted_pin"
+build = "python3 tests/cases/handoff_damage.py lef-shift build/handoff/xpic_top.lef build/handoff/xpic_top.lef --pin 'chn_hi[0]' --dx 0.48"
+command = "python3 checks/lef_readback.py --map $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map --level xpic_top build/handoff/xpic_top.lef build/handoff/xpic_top.gds --level xpic_beam build/handoff/xpic_beam.lef build/handoff/xpic_beam.gds"
+says = "FAIL xpic_top pins:"
+needs = ["build/handoff/xpic_top.gds", "build/handoff/xpic_beam.gds"]
