@@ -449,9 +449,36 @@ named by their folder under the cache, committed states by their commit.
      - 0
      - 0
      - layouts identical to M-2
+   * - M-4
+     - both
+     - e126ad0 (release 1.1), clean checkout
+     - make signoff, 8 of 8 steps
+     - +0.142 / 0 (top), +0.098 (flat)
+     - +0.109 (top), +0.094 (flat)
+     - 0
+     - 0
+     - layouts identical to M-3; rebuilt views equal the manifest
+   * - H-4
+     - xpic_top
+     - e126ad0, build of M-4
+     - hand-off views and read-back
+     -
+     -
+     -
+     -
+     - worst port 0.213 ns of 0.3125
+   * - V-2
+     - both
+     - e126ad0, build of M-4
+     - signoff run --release
+     - +0.142 / 0 (top)
+     - +0.109 (top)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (31 and 33 checks); faults 7 and 14, rebuilt 1
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
-F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3),
+F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3, M-4, H-4, V-2),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
 (E-1), signoff_top.rst (W-3, W-6, W-8, W-9), outline.rst (O-1 to O-7,
 T-O1 to T-O10). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its

@@ -184,3 +184,84 @@ the same checksums as those of M-2.
 
 A clean clone of the same commit with an empty HOME also passed ``.ci/run``,
 13 of 13 steps, in 23 minutes.
+
+M-4: make signoff for release 1.1
+---------------------------------
+
+Commit e126ad0 cloned into an empty folder with an empty build folder and a
+separate HOME, and ``make signoff THREADS=6`` alone (65 minutes). The final
+DEFs of both levels have the same checksums as those of M-3. The partition's
+whole sign-off ran once: the top's step found its report and did not run it
+again.
+
+::
+
+   STEP PASS xpic_beam-signoff (1287 s)   SIGNOFF PASS xpic_beam: 31 passed; not applicable: frozen, rebuilt, levels
+   STEP PASS xpic_top-signoff (1813 s)    SIGNOFF PASS xpic_top: 33 passed; not applicable: frozen
+   STEP PASS flat (178 s)                 setup +0.098 ns, hold +0.094 ns; insertion 1.935 to 2.660 ns
+   STEP PASS dft (15 s)                   42 of 42 chains shift; BIST passes
+   STEP PASS power (587 s)                current density 51.4% / 44.5%; flat drop 1.643% (budget 2%)
+   STEP PASS final-floorplan-xpic_beam (11 s)
+   STEP PASS final-floorplan-xpic_top (11 s)
+   STEP PASS ci-fourstate (3 s)
+   8 passed, 0 failed
+
+The top's step built the hand-off views first, and its sign-off compared them
+with the committed manifest:
+
+::
+
+   PASS  rebuilt      1 of 1 items passed     (runs/handoff_manifest.txt equals build/handoff/MANIFEST.txt)
+   PASS  faults       5 of 5 items passed     (9 faults are planted only at a release)
+
+H-4: hand-off read-back for release 1.1
+---------------------------------------
+
+``make handoff`` and ``make handoff-check`` on the build of M-4. Every port
+of the top's timing model lies within 0.213 ns of flat timing, and both LEFs
+match their GDS.
+
+::
+
+   PASS slow setup: 458 ports compared, worst difference -0.213 ns at scan_in[8]
+   PASS slow hold: 458 ports compared, worst difference +0.185 ns at scan_in[8]
+   PASS fast setup: 458 ports compared, worst difference -0.089 ns at scan_in[8]
+   PASS fast hold: 458 ports compared, worst difference +0.070 ns at scan_in[8]
+   liberty_readback: 24 passed, 0 failed
+   lef_readback: 6 passed, 0 failed
+
+V-2: signoff run --release for release 1.1
+------------------------------------------
+
+On the build of M-4, after H-4, the partition first (12 minutes), then the
+top (44 minutes). Every fault is planted, those marked for a release too.
+
+::
+
+   SIGNOFF PASS xpic_beam: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  faults       7 of 7 items passed     (5 bench patches, utilization, current density)
+   PASS  mutants      2 of 2 items passed     (29 of 30, 14 of 20 in control logic)
+   PASS  record       16 of 16 items passed
+
+   SIGNOFF PASS xpic_top: 33 passed; not applicable: frozen
+   PASS  rebuilt      1 of 1 items passed     (runs/handoff_manifest.txt equals build/handoff/MANIFEST.txt)
+   PASS  levels       1 of 1 items passed
+   PASS  faults       14 of 14 items passed   (7 bench patches, 7 command faults)
+   PASS  mutants      2 of 2 items passed     (26 of 30, 19 of 20 in control logic)
+   PASS  record       16 of 16 items passed
+
+Each bench patch failed the run that its design review row names, for
+example::
+
+   ring_toggle        caught by bench:run/test=init_bist: MISMATCH outputs resumed 313 cycles after the event, later than 293
+   init_no_wait_only  caught by bench:run/test=init: sts_ready rose 258 cycles after the request, before the wait and 256 words
+   sram_no_bypass     caught by bench:run/test=hazard: Assertion failed in xpic_beam_tb.dut.u_hist.u_sram.ports_apart
+
+Each command fault failed its check with the line it names (``FAIL
+utilization:``, ``FAIL current density:`` at both levels, ``FAIL flat
+drop:``, ``FAIL func slow setup top_to_partition: no paths``, ``FAIL func
+slow clock slew:``, ``FAIL chain 32:``, ``FAIL slow setup:``, ``FAIL xpic_top
+pins:``). Faults that would need a new layout were left out: a slower clock
+tree against the insertion limit, a denser placement against utilization,
+and a sparser grid; the damaged constraints, DEF widths and netlists stand
+in for them.
