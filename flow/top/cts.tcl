@@ -103,6 +103,20 @@ foreach iterm $tree_roots {
   $iterm connect $register_net
 }
 
+# RING CLOCK ENTRY
+# ring_clk takes a buffer of its own at the channel's mouth, above its pin,
+# so that the port's weak outside driver sees only the shielded run up the
+# channel and the tree starts in the arm.
+set ring_clock_net [[$block findBTerm ring_clk] getNet]
+set ring_roots [$ring_clock_net getITerms]
+set ring_pin_box [[$block findBTerm ring_clk] getBBox]
+set ring_mouth_net [clock_buffer ring_clk_mouth sg13g2_buf_8 \
+  [expr {([$ring_pin_box xMin] + [$ring_pin_box xMax]) / 2}] $mouth_y $ring_clock_net]
+foreach iterm $ring_roots {
+  $iterm disconnect
+  $iterm connect $ring_mouth_net
+}
+
 # PARTITION BRANCH
 # One buffer at the centre reaches all four partition clock pins, which lie
 # symmetric about it.

@@ -406,14 +406,103 @@ puts "BRANCH $branch_vias TopVia2 arrays onto the arm's TopMetal1 straps"
 # PINS
 # Streams enter on the west edge and leave on the east edge, both within the
 # arm. Clocks, resets, ring and BIST pins are on the south edge in the channel,
-# three sites apart so that all eleven fit its 20.16 um.
-set south_pins {rst_n mbist_en mbist_done mbist_fail ring_din ring_capture clk ring_clk ring_update ring_dout ring_rst_n}
-set south_pitch [expr {3 * $site_width}]
-set clock_index [lsearch $south_pins clk]
-set south_x [expr {floor(($centre_x - ($clock_index + 0.5) * $south_pitch) / $site_width) * $site_width}]
-foreach pin $south_pins {
-  place_pin -pin_name $pin -layer Metal4 -location [list $south_x 0] -force_to_die_boundary
-  set south_x [expr {$south_x + $south_pitch}]
+# on Metal4 tracks counted from its west edge (Specification, Clock entry).
+set channel_x [expr {$contract_margin + $beam_width}]
+set metal4_pitch 0.48
+set south_tracks {
+  mbist_en 3 mbist_done 5 mbist_fail 7 ring_din 9 ring_capture 11
+  rst_n 15 clk 19 ring_clk 23 ring_rst_n 27
+  ring_update 32 ring_dout 34
+}
+foreach {pin track} $south_tracks {
+  place_pin -pin_name $pin -layer Metal4 -location [list [expr {$channel_x + $track * $metal4_pitch}] 0] \
+    -force_to_die_boundary
+}
+
+# CLOCK AND RESET SHIELDS
+# Each clock pin and each asynchronous reset pin runs up the channel between
+# two VSS wires on Metal4, one track pair away, and neighbours share a wire.
+# Each wire rises from the die edge to the arm's first VSS Metal5 stripe above
+# it and joins that stripe by one column of cuts, since a wide Metal5 wire
+# needs at least two cuts in a via.
+set shield_width 0.22
+set vss_swire [lindex [[$block findNet VSS] getSWires] 0]
+set metal4 [$tech findLayer Metal4]
+set metal5 [$tech findLayer Metal5]
+set shielded_ports {rst_n ring_rst_n}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend shielded_ports [get_full_name $port]
+  }
+}
+set shielded_tracks {}
+foreach name $shielded_ports {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  lappend shielded_tracks [expr {round(([um [$box xMin]] + [um [$box xMax]]) / 2.0 / $metal4_pitch - $channel_x / $metal4_pitch)}]
+}
+set shield_tracks {}
+foreach track [lsort -integer -unique $shielded_tracks] {
+  lappend shield_tracks [expr {$track - 2}] [expr {$track + 2}]
+}
+set shield_tracks [lsort -integer -unique $shield_tracks]
+
+# Below the arm the shielded stretch of the channel is open on Metal4 alone,
+# so that no shielded net steps over a shield on another layer and no other
+# net crosses above or below one.
+set shield_x [lmap track $shield_tracks {expr {$channel_x + $track * $metal4_pitch}}]
+set corridor_x0 [expr {[tcl::mathfunc::min {*}$shield_x] - $shield_width / 2}]
+set corridor_x1 [expr {[tcl::mathfunc::max {*}$shield_x] + $shield_width / 2}]
+foreach name {Metal2 Metal3 Metal5 TopMetal1} {
+  odb::dbObstruction_create $block [$tech findLayer $name] [ord::microns_to_dbu $corridor_x0] 0 \
+    [ord::microns_to_dbu $corridor_x1] [ord::microns_to_dbu $beam_height]
+}
+
+set shield_cut 0.19
+set shield_cut_pitch 0.48
+foreach track $shield_tracks {
+  set x [expr {$channel_x + $track * $metal4_pitch}]
+  set stripe ""
+  foreach box [$vss_swire getWires] {
+    if {[$box getTechLayer] ne $metal5 || [um [$box yMin]] < $arm_bottom} {
+      continue
+    }
+    if {[um [$box xMin]] <= $x && [um [$box xMax]] >= $x} {
+      if {$stripe eq "" || [$box yMin] < [lindex $stripe 0]} {
+        set stripe [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  if {$stripe eq ""} {
+    error "no VSS Metal5 stripe above the channel at x $x"
+  }
+  lassign $stripe stripe_y0 stripe_y1
+  set x_dbu [ord::microns_to_dbu $x]
+  set half [expr {[ord::microns_to_dbu $shield_width] / 2}]
+  odb::dbSBox_create $vss_swire $metal4 [expr {$x_dbu - $half}] 0 [expr {$x_dbu + $half}] $stripe_y1 STRIPE
+
+  set rows [expr {int(([um [expr {$stripe_y1 - $stripe_y0}]] - 0.1 - $shield_cut) / $shield_cut_pitch) + 1}]
+  set shield_via [odb::dbVia_create $block shield_via_$track]
+  $shield_via setViaGenerateRule [$tech findViaGenerateRule via4Array]
+  set params [odb::new_dbViaParams]
+  $params setBottomLayer $metal4
+  $params setCutLayer [$tech findLayer Via4]
+  $params setTopLayer $metal5
+  $params setXCutSize [ord::microns_to_dbu $shield_cut]
+  $params setYCutSize [ord::microns_to_dbu $shield_cut]
+  $params setYCutSpacing [ord::microns_to_dbu [expr {$shield_cut_pitch - $shield_cut}]]
+  $params setXBottomEnclosure [ord::microns_to_dbu 0.005]
+  $params setYBottomEnclosure [ord::microns_to_dbu 0.05]
+  $params setXTopEnclosure [ord::microns_to_dbu 0.05]
+  $params setYTopEnclosure [ord::microns_to_dbu 0.005]
+  $params setNumCutCols 1
+  $params setNumCutRows $rows
+  $shield_via setViaParams $params
+  odb::dbSBox_create $vss_swire $shield_via $x_dbu [expr {($stripe_y0 + $stripe_y1) / 2}] STRIPE
+  puts [format "SHIELD VSS on Metal4 at %.2f um, 0 to %.2f um, %d cuts onto Metal5" $x [um $stripe_y1] $rows]
 }
 
 set west_pins [get_ports {chn_* test_mode scan_en scan_in*}]
