@@ -161,7 +161,7 @@ $(LEVELS:%=%-early): %-early: $(BUILD)/%/1_synth.v
 # make signoff rebuilds both levels to GDS and runs the sign-off command at
 # each level, the partition first, and every check of the project's own on
 # the final layouts. Every step runs, and it fails where any step fails.
-signoff_steps := $(LEVELS:%=%-signoff) flat dft power $(LEVELS:%=final-floorplan-%) ci-fourstate
+signoff_steps := $(LEVELS:%=%-signoff) flat clock-entry dft power $(LEVELS:%=final-floorplan-%) ci-fourstate
 
 signoff:
 	@checks/steps.sh $(signoff_steps)
@@ -206,6 +206,15 @@ flat: $(BUILD)/xpic_top/6_final.odb
 	THREADS=$(THREADS) sta -no_splash -exit checks/insertion_delay.tcl > $(BUILD)/flat/insertion_delay.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|FIGURE|NOTE)" $(BUILD)/flat/insertion_delay.log; exit $$status
 
+# Coupling, noise bound and delay change of every clock and asynchronous reset
+# net in the channel, on OpenROAD's extraction with coupling.
+.PHONY: clock-entry
+clock-entry: $(BUILD)/xpic_top/6_final.odb
+	@mkdir -p "$$(readlink -m $(BUILD)/clock_coupling)"
+	CLOCK_COUPLING_OUT=$(BUILD)/clock_coupling THREADS=$(THREADS) openroad -exit -no_init checks/clock_coupling.tcl \
+	  > $(BUILD)/clock_coupling/clock_coupling.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|FIGURE|NOTE)" $(BUILD)/clock_coupling/clock_coupling.log; exit $$status
+
 power: $(BUILD)/xpic_top/6_final.odb
 	python3 checks/ir_sources.py $(BUILD)/xpic_beam/6_final.def --out signoff
 	signoff run signoff/xpic_beam.toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff/xpic_beam.r0
@@ -229,7 +238,7 @@ partition_chains = $$(sed -n 's/^SCAN [0-9]* chains of //p' $(BUILD)/xpic_beam/3
 
 ci_steps := ci-lock $(LEVELS:%=ci-function-%) ci-fourstate ci-selftest \
 	$(LEVELS:%=ci-flow-%) $(LEVELS:%=ci-early-%) $(LEVELS:%=ci-floorplan-%) \
-	$(LEVELS:%=ci-equiv-%)
+	$(LEVELS:%=ci-equiv-%) ci-clock-entry
 
 .PHONY: ci ci-lock ci-fourstate ci-selftest
 
@@ -264,6 +273,9 @@ ci-floorplan-xpic_top:
 	  openroad -exit -no_init checks/floorplan.tcl
 	LEVEL=xpic_top DEF=$(call last_def,xpic_top) PARTITION_LEF=$(BUILD)/xpic_beam/xpic_beam.lef \
 	  PARTITION_CHAINS="$(partition_chains)" openroad -exit -no_init checks/floorplan.tcl
+
+ci-clock-entry:
+	$(MAKE) --no-print-directory clock-entry
 
 ci-equiv-%:
 	$(MAKE) --no-print-directory $*-equiv-final LAYOUT_DEF=$(call last_def,$*)

@@ -191,3 +191,11 @@ build = "python3 tests/cases/handoff_damage.py lef-shift build/handoff/xpic_top.
 command = "python3 checks/lef_readback.py --map $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map --level xpic_top build/handoff/xpic_top.lef build/handoff/xpic_top.gds --level xpic_beam build/handoff/xpic_beam.lef build/handoff/xpic_beam.gds"
 says = "FAIL xpic_top pins:"
 needs = ["build/handoff/xpic_top.gds", "build/handoff/xpic_beam.gds"]
+
+# A wire of ring_update beside clk at minimum spacing, inside clk's shields.
+[[fault]]
+name = "clock_neighbour"
+build = "GOOD_DEF=build/xpic_top/6_final.def BAD_DEF=build/xpic_top/6_final.def PARTITION_LEF=build/xpic_beam/views/xpic_beam.lef openroad -exit -no_init tests/faults/clock_neighbour.tcl"
+command = "CLOCK_COUPLING_OUT=build/clock_coupling openroad -exit -no_init checks/clock_coupling.tcl"
+says = "FAIL coupling clk:"
+needs = ["build/xpic_top/6_final.def", "build/xpic_beam/views/xpic_beam.lef", "build/xpic_beam/views/xpic_beam.slow.lib", "build/xpic_beam/views/xpic_beam.fast.lib"]
