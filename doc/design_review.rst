@@ -370,7 +370,83 @@ the die edge and the insertion delay were found sound.
        at 1.25 times (I-4, in M-2)
    * - DR-18
      - Eleven south pins 1.44 um apart run 860 um up the channel, ``clk``
-       beside ``ring_clk``, and sign-off has no crosstalk check.
+       beside ``ring_clk``, and sign-off has no crosstalk check. Measured on
+       the layout of release 1.1: 85% of ``clk``'s capacitance is coupling
+       (78.5 fF to ``ring_clk``, 56.5 fF to ``ring_capture``), and counting
+       it twice delays ``clk`` by 154 ps and ``ring_clk`` by 180 ps.
+     - high
+     - Each clock and each asynchronous reset runs between VSS shields on
+       Metal4, with the other routing layers blocked over the shielded
+       stretch of the channel, and ``ring_clk`` gets a buffer at the
+       channel's mouth (Specification, Clock entry).
+     - the clock-entry script (``make clock-entry``), failing on the layout
+       of release 1.1 with 6 of 12 checks (run X-1) and passing on the
+       shielded layout, ``clk`` 1% coupled and +3.2 ps (X-2)
+
+Clock entry and decoupling fill
+-------------------------------
+
+The change that shields the clock entry and puts the kit's decap cells into
+the fill was reviewed in the same way, from the requirements, the
+specification and the change alone, before its first layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - ``ring_rst_n`` and ``rst_n`` assert asynchronously and were left
+       unshielded beside toggling nets (``ring_dout``, ``mbist_en``), with
+       a charge-sharing bound of about 68% of VDD, where a glitch resets a
+       domain in the middle of a transfer.
+     - medium
+     - Both resets run between shields like the clocks, and the script
+       holds them to the same coupling and noise limits.
+     - the clock-entry script, ``rst_n`` 2% and ``ring_rst_n`` 1% coupled
+       (X-2)
+   * - DR-20
+     - Above the shields' end the clocks ran on side by side towards the die
+       centre, and the check measured only the nets' channel part.
+     - medium
+     - Each clock's port net ends at its buffer at the channel's mouth, and
+       the script counts coupling over the whole net. The tree nets in the
+       arm, driven by the trunk's strong buffers, are not measured.
+     - the clock-entry script on the whole port nets (X-2); the tree nets in
+       the arm are not covered
+   * - DR-21
+     - The shields add capacitance to the clock's common path, which the
+       insertion-delay budget and the timing views must carry.
      - low
-     - None. Listed as a weakness in the README.
-     - not covered
+     - None needed: the insertion delay stays within its budget, and the
+       views are written from the final layout.
+     - the insertion-delay script, 1.874 to 2.595 ns against 5.1 ns (X-2)
+   * - DR-22
+     - With supplies counted as ground, the noise bound is the coupled
+       share times VDD, so its limit cannot fail on its own, and counting
+       the coupling twice is no bound for an aggressor faster than the
+       victim.
+     - low
+     - Stated in the specification. The timed delay limit is the
+       independent one.
+     - not covered beyond the stated limits
+   * - DR-23
+     - A shield is tied to VSS at its north end only, about 450 ohm along
+       its length, so its own bounce is not measured.
+     - low
+     - None. The shields carry no DC current.
+     - the floorplan's supply connectivity check (every VSS shape
+       connected); the bounce is not covered
+   * - DR-24
+     - The arm's TopMetal1 strap at 1708.04 um stands over the shielded
+       stretch, and its via stacks to the Metal1 rails could meet the
+       shields on Metal4.
+     - low
+     - The shields end at the first VSS Metal5 stripe, 0.47 um below the
+       first stack.
+     - the router's check and sign-off DRC on the shielded layout
+

@@ -426,6 +426,109 @@ most 5.1 ns at the slow corner. We split it between the levels.
 - The project's own script measures insertion delay at every sink, and runs
   flat timing across both levels.
 
+Clock entry
+~~~~~~~~~~~
+
+Both clock pins and both asynchronous reset pins are on the south edge, in
+the channel, and each of their nets runs about 860 um up the channel into the
+arm. A clock that runs beside a switching net for that length picks up its
+edges, and a reset can be asserted by a glitch. With the pins 1.44 um apart
+and no shield, 85% of ``clk``'s capacitance was coupling, most of it to
+``ring_clk`` and ``ring_capture``, and counting that coupling twice delayed
+``clk`` by 154 ps. Each clock and each reset therefore runs between VSS
+shield wires on Metal4.
+
+.. list-table:: South pins on Metal4, by channel track (x = 1697.76 + 0.48 k um)
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - pins
+     - tracks
+     - spacing
+   * - ``mbist_en``, ``mbist_done``, ``mbist_fail``, ``ring_din``, ``ring_capture``
+     - 3 to 11
+     - 0.96 um
+   * - VSS shield
+     - 13
+     -
+   * - ``rst_n``
+     - 15
+     - between shields
+   * - VSS shield
+     - 17
+     -
+   * - ``clk``
+     - 19
+     - between shields
+   * - VSS shield
+     - 21
+     -
+   * - ``ring_clk``
+     - 23
+     - between shields
+   * - VSS shield
+     - 25
+     -
+   * - ``ring_rst_n``
+     - 27
+     - between shields
+   * - VSS shield
+     - 29
+     -
+   * - ``ring_update``, ``ring_dout``
+     - 32, 34
+     - 0.96 um
+
+- Each shielded pin has a shield two tracks (0.96 um) away on each side, and
+  neighbours share one. The shields are 0.22 um wide and run from the die
+  edge to the arm's first VSS Metal5 stripe, which they join by a column of
+  five Via4 cuts (a wide Metal5 wire needs two cuts or more in a via).
+- Between the outer shields and below the arm, Metal2, Metal3, Metal5 and
+  TopMetal1 are blocked, so that a shielded net leaves its lane only in the
+  arm and no net crosses over or under one in the channel.
+- ``ring_clk`` gets a buffer of its own at the channel's mouth, above its
+  pin, as ``clk`` has. The outside driver then sees only the shielded run,
+  and the tree starts in the arm.
+- Shielding puts about 0.3 fF/um of capacitance to ground on each shielded
+  run, so each clock's port net carries about 280 fF instead of 160 to
+  210 fF. That delay is common to every sink of the clock, and the port
+  budgets count from the registers' mean arrival, so neither moves.
+
+The clock entry is held to three limits on the final layout, for every clock
+and asynchronous reset net with wire in the channel:
+
+.. list-table:: Clock entry limits
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - figure
+     - at most
+     - corner
+   * - coupling to signal nets, share of the net's capacitance
+     - 10%
+     - slow
+   * - noise bound with every neighbour switching together,
+       VDD times coupling over total capacitance
+     - 10% of VDD
+     - fast, 1.32 V
+   * - delay change at a clock net's loads with its coupling counted twice
+     - 10 ps
+     - slow
+
+- Coupling comes from OpenROAD's extraction with the kit's rules that keep
+  coupling out to 2.5 um of spacing (the flow's own rules give coupling only
+  below 0.42 um), taken as they are. Coupling to VDD and VSS counts as
+  capacitance to ground.
+- The charge-sharing bound takes the net as floating and ignores its driver,
+  so it lies above any real peak. With supplies counted as ground, it is the
+  coupled share times VDD, so the noise and share limits coincide at 10%.
+- The delay limit is about 5% of the setup uncertainty. The delay change is
+  timed, with the outside driver and the first buffer's pin. A reset's delay
+  change is reported but not limited, since its glitch is what matters.
+- The project's script checks all of these, and fails where a parallel run of
+  wire shows less than half of its plate capacitance as coupling, so that
+  rules which drop coupling cannot pass.
+
 Floorplan
 ---------
 
