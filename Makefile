@@ -32,10 +32,11 @@ $(foreach level,$(LEVELS),$(eval $(level)_sdc := $(wildcard constraints/$(level)
 
 # The ECO procedures and the extraction session serve only the last stages.
 FLOW_LATE := flow/common/eco.tcl flow/common/extract.tcl
-FLOW_COMMON := $(filter-out $(FLOW_LATE),$(wildcard flow/common/*.tcl flow/common/*.py flow/*/stage.tcl \
+FLOW_FILL := flow/common/fill.tcl
+FLOW_COMMON := $(filter-out $(FLOW_LATE) $(FLOW_FILL),$(wildcard flow/common/*.tcl flow/common/*.py flow/*/stage.tcl \
 	tools/layout_settings.tcl tools/layout_commands.tcl))
 $(foreach level,$(LEVELS),$(eval $(level)_eco_inputs += $(FLOW_LATE) $(wildcard flow/$($(level)_flow)/eco_reroute.txt)))
-$(foreach level,$(LEVELS),$(eval $(level)_final_inputs += flow/common/extract.tcl))
+$(foreach level,$(LEVELS),$(eval $(level)_final_inputs += flow/common/extract.tcl $(FLOW_FILL)))
 
 # Every stage of the top reads the partition's final abstract and timing
 # views.

@@ -1,8 +1,8 @@
 set design $::env(DESIGN)
 read_db $::env(BUILD_DIR)/6_final.odb
 
-# The fillers hold no devices and are left out, as in the netlist without
-# supplies.
+# Fillers hold no devices and are left out. Decaps stay, since their
+# transistors are in the layout that LVS extracts.
 write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $::env(NETLIST_FILE)
 
 set channel [open $::env(NETLIST_FILE)]

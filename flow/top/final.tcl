@@ -81,9 +81,14 @@ set_kit_rc
 set block [ord::get_db_block]
 
 # FILL
-# Plain fillers only: the decap cells break Metal1 spacing (M1.b).
+# Decaps take every gap of four sites or more, and the two smallest fillers
+# close the rest. The placer takes the widest cell that fits and, between
+# cells of one width, the first listed, so fill_8 and fill_4 are left out.
+source flow/common/fill.tcl
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
+filler_placement [concat $decap_cells {sg13g2_fill_2 sg13g2_fill_1}]
+clear_decaps_at_metal1 $decap_cells $fill_cells
 global_connect
 check_placement
 
@@ -94,7 +99,7 @@ puts "CHECKS antennas $antennas"
 # LAYOUT, NETLIST AND ABSTRACT
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells $fill_cells $views/$design.v
+write_verilog -remove_cells [concat $fill_cells $decap_cells] $views/$design.v
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
 # PARASITICS
