@@ -450,3 +450,54 @@ specification and the change alone, before its first layout run.
        first stack.
      - the router's check and sign-off DRC on the shielded layout
 
+   * - DR-25
+     - The tools treat decaps like fillers (both ``CORE SPACER``), so decaps
+       placed after detailed routing could overlap or come within M1.b of
+       Metal1 that the router laid where it saw an empty site.
+     - high
+     - Signals route on Metal2 and up, so the router's only Metal1 is via
+       pads on cell pins. The fill replaces each decap that routed Metal1
+       comes within 0.09 um of by fillers of its width. DRC and LVS read the
+       filled layout.
+     - DRC and LVS of both refilled levels (I-5: drc at both levels, lvs at
+       the partition); the top's whole sign-off on the filled layout is
+       still to run
+   * - DR-26
+     - With decaps in every gap of four sites or more, an ECO on the filled
+       database has no room for a buffer.
+     - medium
+     - The flow's ECO stage runs before the fill. An ECO on the final
+       database must remove the fill first and fill again after.
+     - the stage order of the flow; no ECO on a filled database was run
+   * - DR-27
+     - The kit's decap model has no ports, so a netlist that connects VDD and
+       VSS to decaps does not elaborate in simulation, and a writer that
+       drops spacers by class loses the decaps' devices.
+     - medium
+     - Decaps and fillers are named in each netlist writer. The netlist with
+       supplies keeps the decaps for LVS and chip assembly, and simulation
+       uses the netlists without supplies, which leave them out.
+     - the hand-off netlists' decap counts (integration notes); sign-off's
+       LVS on the layout
+   * - DR-28
+     - A droop estimate of one cycle's whole charge over the decap alone
+       (0.72 V) is neither a bound nor an estimate.
+     - low
+     - The estimate takes the charge that the package and grid cannot
+       deliver within a cycle, over the decap and the capacitance of the
+       nets that do not switch, and is marked as an estimate.
+     - not covered by a run: the integration notes give it as an estimate
+   * - DR-29
+     - Filler takes about 20% of the top's rows, not a third, so a figure
+       scaled from the partition overstates the top's decap.
+     - low
+     - Counts and capacitance come from the filled database of each level.
+     - the fill counts of X-2 (runs: Decap fill)
+   * - DR-30
+     - The platform's own track file puts Metal4 tracks every 0.42 um, which
+       would leave most south pins and shields off track.
+     - low
+     - The flow lays Metal4 tracks every 0.48 um from x = 0, so the channel's
+       west edge (1697.76 um) and every pin and shield are on track.
+     - the floorplan's pin placement lines and the router's clean result on
+       X-2

@@ -733,6 +733,18 @@ away from the true ones.
   times peak power, with them 44.4% on the same grid without the partitions'
   current (run records, Outline at RTL freeze, T-O7).
 
+Decoupling
+~~~~~~~~~~
+
+The final stage of each level fills its empty sites with the kit's decap
+cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) and closes the rest with
+``sg13g2_fill_2`` and ``sg13g2_fill_1``. A decap that routed Metal1 comes
+within 0.09 um of is replaced by fillers of its width, since its own Metal1
+stands only 0.13 um inside its outline and M1.b asks for 0.22 um beside wide
+metal. The partition holds about 488 pF of decap and the top's rows about
+314 pF (35.5 fF per ``decap_8`` and 17.9 fF per ``decap_4``), 2.27 nF on the
+block. Their leakage, about 11 uW per partition, enters the power figures.
+
 IR drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
