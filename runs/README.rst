@@ -476,12 +476,39 @@ named by their folder under the cache, committed states by their commit.
      - 0
      - 0
      - SIGNOFF PASS at both levels (31 and 33 checks); faults 7 and 14, rebuilt 1
+   * - X-1
+     - xpic_top
+     - build of M-3 (release 1.1 layout)
+     - clock-entry script
+     -
+     -
+     -
+     -
+     - clk 85% coupled, +154 ps; 10 of 18 checks fail
+   * - I-5
+     - both
+     - release 1.1 layouts refilled with decaps
+     - drc and lvs alone
+     -
+     -
+     - 0
+     - 0
+     - no M1.b; 488 pF per partition, 310 pF in the top's rows
+   * - X-2
+     - both
+     - 53b4ba7, scratch clk2
+     - sign-off checks alone, clock-entry script
+     - +0.060 / 0 (top)
+     - +0.101 (top)
+     - 0
+     - 0
+     - every clock and reset at most 2% coupled; no whole sign-off yet
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
 F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3, M-4, H-4, V-2),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
 (E-1), signoff_top.rst (W-3, W-6, W-8, W-9), outline.rst (O-1 to O-7,
-T-O1 to T-O10). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
+T-O1 to T-O10), clock_entry.rst (X-1, X-2), decap.rst (I-5). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
 arm xpic_top_routed_arm.png, and the routed partition xpic_beam_routed.png.
 signoff.csv holds the figures of the last recorded whole run of each level,
 which the sign-off's record check compares against.
