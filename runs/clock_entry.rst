@@ -72,7 +72,26 @@ clocks,drc``) pass 8 of 8, with setup at +0.060 ns (+0.142 ns in release
 1.1) and hold at +0.101 ns (+0.109 ns), no DRC violation, and the clock
 checks' latency at 2.478 ns and skew at 0.216 ns. Layout equivalence passes
 at both levels, and all 42 scan chains shift and BIST passes on the final
-netlists. No whole sign-off has run on this layout yet.
+netlists. The partition's whole sign-off on its decap-filled layout gives SIGNOFF PASS,
+31 checks. The top's whole sign-off then passed 30 checks and failed three:
+``rebuilt``, since the views now differ from release 1.1's manifest;
+``record``, on ``excepted_endpoints`` (1438 against 1432 recorded); and the
+command fault ``clock_slew_limit``, whose damaged limit of 300 ps the
+shielded layout meets (worst clock pin 283 ps, where release 1.1 had
+373 ps), so the fault now sets 100 ps; run alone afterwards, ``faults``
+passes 6 of 6, ``clock_neighbour`` and ``clock_slew_limit`` among them. The first two stand in
+signoff/pending until release 1.2 records its figures and manifest.
+
+``make power`` on this layout: current density 51.8% at the partition and
+46.4% at the top, and 1.766% on the flat grid at 1.25 times peak against 2%
+(1.643% in release 1.1).
+
+::
+
+   SIGNOFF PASS xpic_beam: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF FAIL xpic_top (not signed off): 30 passed; failed: faults, record; open: rebuilt; not applicable: frozen
+     fail clock_slew_limit: the command exited with 0 and did not print 'FAIL func slow clock slew:'
+     fail excepted_endpoints: 1438, recorded as 1432 (within 0.02)
 
 The command fault ``clock_neighbour`` puts a ``ring_update`` wire beside
 ``clk`` at minimum spacing, inside its shields, and the script fails with

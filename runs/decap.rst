@@ -204,7 +204,8 @@ The chip then holds 2.27 nF of decap. ``clear_decaps_at_metal1`` replaced no
 decap at either level. Sign-off's checks run alone on the filled partition
 (``--only placement,grid,routing,drc,lvs,power,ir``) all pass, with its
 power at 136.79 mW (136.78 mW in release 1.1) and its leakage at 18.8 uW
-(7.9 uW), and the drop at 0.525% of its 0.72% share.
+(7.9 uW), and the drop at 0.525% of its 0.72% share. Its whole sign-off on
+the filled layout then gave SIGNOFF PASS, 31 checks (X-2).
 
 Netlists
 --------

@@ -161,10 +161,11 @@ says = "FAIL func slow setup top_to_partition: no paths"
 needs = ["build/xpic_top/views/xpic_top.v", "build/xpic_top/views/xpic_top.slow.spef", "build/xpic_top/views/xpic_top.fast.spef",
          "build/xpic_beam/views/xpic_beam.v", "build/xpic_beam/views/xpic_beam.slow.spef", "build/xpic_beam/views/xpic_beam.fast.spef"]
 
-# The top's root clock buffer sees 373 ps at the slow corner.
+# The tree's worst clock pin sees 283 to 373 ps at the slow corner, the
+# shielded entry and release 1.1, against a damaged limit of 100 ps.
 [[fault]]
 name = "clock_slew_limit"
-build = "python3 tests/cases/flat_damage.py --netlist build/xpic_beam/views/xpic_beam.v --spef build/xpic_beam/views/xpic_beam.slow.spef --top-netlist build/xpic_top/views/xpic_top.v --constraints constraints --out build/faults/flat --clock-slew 0.3 && cp build/faults/flat/clock_slew/xpic_top_common.sdc constraints/"
+build = "python3 tests/cases/flat_damage.py --netlist build/xpic_beam/views/xpic_beam.v --spef build/xpic_beam/views/xpic_beam.slow.spef --top-netlist build/xpic_top/views/xpic_top.v --constraints constraints --out build/faults/flat --clock-slew 0.1 && cp build/faults/flat/clock_slew/xpic_top_common.sdc constraints/"
 command = "THREADS=6 sta -no_splash -exit checks/insertion_delay.tcl"
 says = "FAIL func slow clock slew:"
 needs = ["build/xpic_top/views/xpic_top.v", "build/xpic_top/views/xpic_top.slow.spef", "build/xpic_top/views/xpic_top.fast.spef",
