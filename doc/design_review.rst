@@ -380,8 +380,9 @@ the die edge and the insertion delay were found sound.
        stretch of the channel, and ``ring_clk`` gets a buffer at the
        channel's mouth (Specification, Clock entry).
      - the clock-entry script (``make clock-entry``), failing on the layout
-       of release 1.1 with 6 of 12 checks (run X-1) and passing on the
-       shielded layout, ``clk`` 1% coupled and +3.2 ps (X-2)
+       of release 1.1 with 10 of 18 checks (run X-1) and passing on the
+       shielded layout, ``clk`` 1% coupled and +3.2 ps (X-2), and in
+       ``make signoff`` for release 1.2 (M-5)
 
 Clock entry and decoupling fill
 -------------------------------

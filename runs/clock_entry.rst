@@ -18,8 +18,16 @@ field ends on its neighbours.
    FAIL noise clk: bound 1.098 V with every neighbour switching, 83% of 1.32 V, limit 10%
    FAIL delay clk: +153.9 ps at clk_mouth_buf/A (arrival 0.208 ns) with the coupling doubled, slow corner, limit 10 ps
    FAIL coupling ring_clk: 159.7 of 207.3 fF coupled at the slow corner (77%), limit 10%: clk 78.5, ring_update 56.6, ...
+   FAIL noise ring_clk: bound 1.012 V with every neighbour switching, 77% of 1.32 V, limit 10%
    FAIL delay ring_clk: +180.2 ps at clkbuf_0_ring_clk/A (arrival 0.264 ns) with the coupling doubled, slow corner, limit 10 ps
-   FAIL coupling rst_n: 85%         FAIL coupling ring_rst_n: 59%
+   FAIL coupling ring_rst_n: 83.3 of 140.3 fF coupled at the slow corner (59%), limit 10%: ring_dout 78.7, ...
+   FAIL noise ring_rst_n: bound 0.778 V with every neighbour switching, 59% of 1.32 V, limit 10%
+   FAIL coupling rst_n: 325.3 of 384.4 fF coupled at the slow corner (85%), limit 10%: mbist_done 300.9, mbist_en 18.2, ...
+   FAIL noise rst_n: bound 1.114 V with every neighbour switching, 84% of 1.32 V, limit 10%
+   clock_coupling: 8 passed, 10 failed
+
+These lines are from the script as committed, run on the build of M-4
+(release 1.1) with that checkout's constraints.
 
 The flow's extraction rules give these wires no coupling at all: they carry
 coupling only below 0.42 um of spacing and book the rest to ground, so the
