@@ -101,6 +101,11 @@ signoff/pending until release 1.2 records its figures and manifest.
      fail clock_slew_limit: the command exited with 0 and did not print 'FAIL func slow clock slew:'
      fail excepted_endpoints: 1438, recorded as 1432 (within 0.02)
 
+xpic_top_clock_entry.png shows the south end of the channel on the layout
+of M-5 (release 1.2), which is that of X-2: the pins at the die's edge and
+their Metal4 lanes, each clock and reset between VSS shield wires, drawn by
+pictures.tcl.
+
 The command fault ``clock_neighbour`` puts a ``ring_update`` wire beside
 ``clk`` at minimum spacing, inside its shields, and the script fails with
 ``FAIL coupling clk: 463.3 of 597.9 fF coupled at the slow corner (77%)``.
