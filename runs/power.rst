@@ -138,7 +138,7 @@ cuts at a feed strap) and TopVia2 at the top's feed points (15.9%).
    PASS current density: worst 51.4% of the LEF limit      (partition, R0 run)
    PASS current density: worst 58.7% of the LEF limit      (top)
 
-Drop maps of I-3 (the top's since redrawn for I-4), drawn by flow/handoff/drop_map.py from each run's
+Drop maps of I-3 (since redrawn for I-4 and I-6), drawn by flow/handoff/drop_map.py from each run's
 voltage files (worst cell in each 10 um bin, dark blue at no drop to red at
 the level's share, white above it): xpic_beam_drop_vdd.png and
 xpic_beam_drop_vss.png (partition fed as placed R0, share 0.72%),
@@ -190,6 +190,64 @@ VSS strap at 589.64 um over ``u_beam0``, 9.44 mV at the partition's landing,
 against 8.82 mV at the strap at 1301.58 um in I-3; the cause was not traced
 further. The top's own worst drop fell with the branches. Power
 is 596.7 mW. The top's drop maps (xpic_top_drop_vdd.png and
-xpic_top_drop_vss.png) are now those of I-4; the partition's stay those of
-I-3, whose layout it is.
+xpic_top_drop_vss.png) were those of I-4, and the partition's those of
+I-3, whose layout it is; all are now those of I-6.
 
+
+I-6: both levels for release 1.2
+--------------------------------
+
+The power step of M-5 (commit 9f0401b, clean checkout): the shielded clock
+entry and the decap fill. The partition's grid, placement and routing are
+those of I-4; the top's layout was built again from its new floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - I-4 (release 1.1)
+     - I-6 (release 1.2)
+     - limit
+   * - partition, R0 feeds / MY feeds
+     - 0.528% / 0.514%
+     - 0.525% / 0.639%
+     - 0.72%
+   * - top, VDD / VSS
+     - 0.238% / 0.417%
+     - 0.256% / 0.433%
+     - 0.88%
+   * - both levels at 1.25 times (worst partition copy)
+     - 1.643% (VSS, ``u_beam0``)
+     - 1.766% (VDD, ``u_beam2``, placed MY)
+     - 2%
+   * - current density, partition / top
+     - 51.4% / 44.5%
+     - 51.8% / 46.4%
+     - 70%
+
+::
+
+   net  partition orient sources file mV strap mV     at x  own mV  sum % x1.25 %  worst cell of the partition's own run
+   VDD  u_beam2   FN     my         1.80     9.29  2305.40    7.66  1.413   1.766  FILLER_93_3494
+   VSS  u_beam0   N      r0         1.86     9.47   589.64    6.30  1.314   1.643  hold14344
+   PASS flat drop: worst 1.766% at 1.25 times the workload (budget 2%)
+   VDD  TopVia1    via    51.8% of 1.4 mA per cut at (933.703, 183.12), 1.45 mA over 2 of 22 cuts
+   VSS  Metal1     wire   46.4% of 1 mA/um at (589.33, 1099.98)-(589.59, 1099.98), 0.204 mA on 0.44 um
+
+The two-level drop's worst point moved to the partitions placed MY, whose
+own drop rose from 6.17 mV to 7.66 mV. Both IR runs of the partition give
+each of its 34,312 powered cells the same power as in I-4, and the grid
+has the same vias on every layer; the decap cells carry no power, but their
+supply pins add nodes to the solver's Metal1 rails (240,206 Metal1 segments
+on VDD in place of 155,566). The cells at the worst point (row 93, at
+x = 1684 um near the east edge) read 2.0 mV lower than in I-4, and the
+mean over the partition moved by less than 0.1 mV. The worst cell named is
+a decap, which sits on the rail at that point beside logic cells with the
+same voltage. This cause is read from the runs' inputs and has not been
+proven by a run of one layout with and without those nodes. Power is
+597.4 mW.
+
+Drop maps of I-6, drawn by flow/handoff/drop_map.py from the runs of M-5:
+xpic_beam_drop_vdd.png and xpic_beam_drop_vss.png (partition fed as placed
+R0), xpic_beam_my_drop_vdd.png (fed as placed MY, the worst), and
+xpic_top_drop_vdd.png and xpic_top_drop_vss.png (top).

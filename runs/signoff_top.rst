@@ -154,3 +154,27 @@ W-9's netlists of both levels:
 The RTL benches of both levels pass, and so do the top's ``design`` and
 ``bench`` checks. The whole run of the top has not been repeated, so the top
 is not signed off yet.
+
+W-10: the top's figures on the shielded clock entry
+---------------------------------------------------
+
+The top's whole sign-off with ``--record`` on the build of becfd87 (scratch
+build clk2, the layouts of X-2), after ``make handoff`` had written the new
+manifest and it was committed. Every check passed; ``record`` is not
+compared on the run that writes the figures.
+
+::
+
+   PASS  rebuilt      1 of 1 items passed
+   PASS  slack        69 of 69 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  faults       6 of 6 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xpic_top: 32 passed; not applicable: frozen, record
+
+Setup is +0.060 ns (release 1.1: +0.142 ns), on a path inside the top's
+isolation logic in the arm, ``u_iso.z[43]`` to ``u_iso.grad_q[25]``; hold
++0.101 ns (+0.109 ns); 597.4 mW (596.7 mW); 1438 excepted endpoints (1432).
+The arm was placed, given its tree and routed again from the new floorplan,
+whose south pins, shields and blocked channel layers changed, so its paths
+came out different. Commit 9f0401b holds these figures.
