@@ -226,6 +226,13 @@ power: $(BUILD)/xpic_top/6_final.odb
 	python3 checks/flat_ir.py $(BUILD)/signoff/xpic_top.ir --r0 $(BUILD)/signoff/xpic_beam.r0 \
 	  --my $(BUILD)/signoff/xpic_beam.my
 
+# Antenna ratios of the top's merged GDS with a stricter copy of the kit's
+# deck, derived at run time (checks/antenna_strict.py). It takes about 22
+# minutes on one core and is not a step of make signoff or CI.
+.PHONY: antenna-strict
+antenna-strict: handoff
+	python3 checks/antenna_strict.py $(BUILD)/handoff/xpic_top.gds xpic_top $(BUILD)/antenna_strict
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/bench $(BUILD)/sim $(BUILD)/signoff
 
