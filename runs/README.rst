@@ -503,12 +503,76 @@ named by their folder under the cache, committed states by their commit.
      - 0
      - 0
      - every clock and reset at most 2% coupled; partition SIGNOFF PASS, top 30 checks pass, 3 fail
+   * - W-10
+     - xpic_top
+     - becfd87, scratch clk2
+     - whole sign-off with --record
+     - +0.060 / 0
+     - +0.101
+     - 0
+     - 0
+     - SIGNOFF PASS, 32 checks; figures recorded in 9f0401b
+   * - M-5
+     - both
+     - 9f0401b (release 1.2), clean checkout
+     - make signoff, 9 of 9 steps
+     - +0.060 / 0 (top), +0.060 (flat)
+     - +0.101 (top), +0.073 (flat)
+     - 0
+     - 0
+     - layouts identical to X-2 and W-10; rebuilt views equal the manifest
+   * - H-5
+     - xpic_top
+     - 9f0401b, build of M-5
+     - hand-off views and read-back
+     -
+     -
+     -
+     -
+     - worst port 0.199 ns of 0.3125
+   * - I-6
+     - both
+     - 9f0401b, build of M-5
+     - IR, current density, two-level drop
+     -
+     -
+     -
+     -
+     - MY 0.639% of 0.72%, top 0.433% of 0.88%, flat 1.766% of 2%
+   * - V-3
+     - both
+     - 9f0401b, build of M-5
+     - signoff run --release
+     - +0.060 / 0 (top)
+     - +0.101 (top)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (31 and 33 checks); faults 7 and 15, rebuilt 1
+   * - A-1
+     - xpic_top
+     - hand-off GDS of M-5
+     - stricter antenna deck
+     -
+     -
+     -
+     - 0
+     - no antenna violation in the merged top
+   * - A-2
+     - xpic_top
+     - A-1's GDS with the diodes emptied
+     - stricter antenna deck
+     -
+     -
+     -
+     - 270
+     - damaged input: the check fails
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
-F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3, M-4, H-4, V-2),
+F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4, I-6), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3, M-4, H-4, V-2, M-5, H-5, V-3),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
-(E-1), signoff_top.rst (W-3, W-6, W-8, W-9), outline.rst (O-1 to O-7,
-T-O1 to T-O10), clock_entry.rst (X-1, X-2), decap.rst (I-5). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
-arm xpic_top_routed_arm.png, and the routed partition xpic_beam_routed.png.
+(E-1), signoff_top.rst (W-3, W-6, W-8, W-9, W-10), outline.rst (O-1 to O-7,
+T-O1 to T-O10), clock_entry.rst (X-1, X-2), decap.rst (I-5), antenna.rst (A-1, A-2). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
+arm xpic_top_routed_arm.png, its clock entry xpic_top_clock_entry.png, and
+the routed partition xpic_beam_routed.png, all of release 1.2 (M-5).
 signoff.csv holds the figures of the last recorded whole run of each level,
 which the sign-off's record check compares against.

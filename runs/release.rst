@@ -265,3 +265,202 @@ pins:``). Faults that would need a new layout were left out: a slower clock
 tree against the insertion limit, a denser placement against utilization,
 and a sparser grid; the damaged constraints, DEF widths and netlists stand
 in for them.
+
+M-5: make signoff for release 1.2
+---------------------------------
+
+Commit 9f0401b cloned into an empty folder with an empty build folder and a
+separate HOME, and ``make signoff THREADS=6`` alone (80 minutes). The final
+DEFs of both levels have the same checksums as those of the scratch build
+clk2 on which X-2 and W-10 ran. The clock-entry check is a step of its own
+since release 1.1, so there are 9 steps.
+
+::
+
+   STEP PASS xpic_beam-signoff (1504 s)   SIGNOFF PASS xpic_beam: 31 passed; not applicable: frozen, rebuilt, levels
+   STEP PASS xpic_top-signoff (2136 s)    SIGNOFF PASS xpic_top: 33 passed; not applicable: frozen
+   STEP PASS flat (195 s)                 setup +0.060 ns, hold +0.073 ns; insertion 1.987 to 2.618 ns
+   STEP PASS clock-entry (30 s)           clk 1% coupled, +3.2 ps; ring_clk 2%, +6.1 ps; rst_n 2%; ring_rst_n 1%
+   STEP PASS dft (16 s)                   42 of 42 chains shift; BIST passes
+   STEP PASS power (855 s)                current density 51.8% / 46.4%; flat drop 1.766% (budget 2%)
+   STEP PASS final-floorplan-xpic_beam (17 s)
+   STEP PASS final-floorplan-xpic_top (20 s)
+   STEP PASS ci-fourstate (3 s)
+   9 passed, 0 failed
+
+In the top's step the rebuilt views equalled the committed manifest
+(``rebuilt 1 of 1``), ``faults`` passed 6 of 6 and ``record`` 16 of 16. The
+IR runs of ``make power`` gave the partition 0.525% fed as placed R0 and
+0.639% fed as placed MY (share 0.72%), and the top 0.256% on VDD and 0.433%
+on VSS (share 0.88%).
+
+H-5: hand-off read-back for release 1.2
+---------------------------------------
+
+``make handoff`` and ``make handoff-check`` on the build of M-5. The views'
+manifest equals runs/handoff_manifest.txt. Every port of the top's timing
+model lies within 0.199 ns of flat timing, and both LEFs match their GDS.
+
+::
+
+   PASS slow setup: 458 ports compared, worst difference -0.199 ns at scan_in[8]
+   PASS slow hold: 458 ports compared, worst difference +0.177 ns at scan_in[8]
+   PASS fast setup: 458 ports compared, worst difference -0.091 ns at scan_in[8]
+   PASS fast hold: 458 ports compared, worst difference +0.072 ns at scan_in[8]
+   liberty_readback: 24 passed, 0 failed
+   lef_readback: 6 passed, 0 failed
+
+Against release 1.1's manifest, 15 of the 22 views changed: the
+partition's GDS, its three SPEF and its netlist with supplies (the decap
+fill), and the top's GDS, LEF, three Liberty views, three SPEF and both
+netlists (the channel, the clock entry's buffers and the fill). The
+partition's abstract and netlist and the top's five constraint files are
+byte for byte those of release 1.1.
+
+Figures that moved from release 1.1 to release 1.2
+--------------------------------------------------
+
+Release 1.1 from M-4, H-4 and X-1 (commit e126ad0); release 1.2 from M-5,
+H-5 and W-10 (commit 9f0401b). The RTL, the constraints, the outlines and
+the partition's placement and routing are the same in both; the top's
+layout was built again from its new floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - moved by
+     - why
+   * - top setup, slow corner (sign-off)
+     - +0.142 ns
+     - +0.060 ns
+     - -0.082 ns
+     - the arm placed, clocked and routed again from the new floorplan; the
+       worst path is now ``u_iso.z[43]`` to ``u_iso.grad_q[25]``
+   * - top hold, fast corner (sign-off)
+     - +0.109 ns
+     - +0.101 ns
+     - -0.008 ns
+     - the same
+   * - partition setup / hold (sign-off)
+     - +0.098 / +0.128 ns
+     - +0.098 / +0.128 ns
+     - 0
+     - the partition's routing did not change; the fill comes after it
+   * - flat setup / hold
+     - +0.098 / +0.094 ns
+     - +0.060 / +0.073 ns
+     - -0.038 / -0.021 ns
+     - flat setup is now the top's own path above; flat hold is the top's
+       own paths at the fast corner
+   * - insertion delay, clk pin to every sink
+     - 1.935 to 2.660 ns
+     - 1.987 to 2.618 ns
+     - +0.052 / -0.042 ns
+     - the mouth and the shields: the pin net carries about 280 fF (was
+       160 fF), and the top's tree was built again
+   * - coupled share, ``clk`` / ``ring_clk`` / ``rst_n`` / ``ring_rst_n``
+     - 85% / 77% / 85% / 59%
+     - 1% / 2% / 2% / 1%
+     - below the 10% limit
+     - VSS shields on Metal4 and the other layers blocked over the
+       shielded stretch (X-1, X-2)
+   * - delay change with coupling doubled, ``clk`` / ``ring_clk``
+     - +153.9 / +180.2 ps
+     - +3.2 / +6.1 ps
+     - below the 10 ps limit
+     - the same
+   * - decap in the rows, partition / top's rows
+     - 0 / 0
+     - 488 pF / 314 pF (2.27 nF in the block)
+     -
+     - decap cells in the fill (I-5)
+   * - leakage, partition / top's own cells
+     - 7.9 uW / 8.5 uW
+     - 18.8 uW / 15.6 uW
+     - +10.9 / +7.1 uW
+     - the decaps' leakage
+   * - power at the peak workload
+     - 596.7 mW
+     - 597.4 mW
+     - +0.7 mW (0.1%)
+     - the decaps' leakage and the clock entry's buffers and wire
+   * - IR drop, partition fed as placed R0 / MY (share 0.72%)
+     - 0.528% / 0.514%
+     - 0.525% / 0.639%
+     - -0.003 / +0.125 points
+     - see below
+   * - IR drop, top VDD / VSS (share 0.88%)
+     - 0.238% / 0.417%
+     - 0.256% / 0.433%
+     - +0.018 / +0.016 points
+     - the top's new layout and fill
+   * - IR drop on the flat grid at 1.25 times peak (budget 2%)
+     - 1.643%
+     - 1.766%
+     - +0.123 points
+     - follows the partition's MY figure
+   * - current density, partition / top (limit 70%)
+     - 51.4% / 44.5%
+     - 51.8% / 46.4%
+     - +0.4 / +1.9 points
+     - the new layouts
+   * - wire length, top
+     - 2,502,080 um
+     - 2,547,380 um
+     - +1.8%
+     - the arm routed again, and the channel's signals kept off the
+       shielded stretch
+   * - excepted / timed endpoints, top
+     - 1432 / 31,066
+     - 1438 / 31,069
+     - +6 / +3
+     - the top's new tree and repair buffers
+   * - hand-off read-back, worst port
+     - 0.213 ns
+     - 0.199 ns
+     - -0.014 ns
+     - the top's new timing model
+
+Die and core areas, cell counts after synthesis, throughput, scan chains
+(446 to 461 flops), coverage and the mutants' scores did not move.
+
+The partition's MY drop rose by 0.125 points, although its grid and every
+cell's power are the same as in release 1.1: the IR runs of both releases
+give each of the 34,312 powered cells the same power, and the grid has the
+same vias on every layer. What changed is the solver's model of the Metal1
+rails: each decap cell's supply pins add nodes on them (240,206 Metal1
+segments on VDD in place of 155,566), and the worst cell (row 93, at x = 1684 um
+near the east edge) reads 2.0 mV lower, while the mean
+over the partition moved by less than 0.1 mV. The cause is read from the
+runs' inputs, not proven by a run of the same layout with and without the
+extra nodes; the figure with the decaps is the one that stands, and it is
+within its share.
+
+V-3: signoff run --release for release 1.2
+------------------------------------------
+
+On the build of M-5, after H-5, the partition first (16 minutes), then the
+top (62 minutes). Every fault is planted, those marked for a release too.
+
+::
+
+   SIGNOFF PASS xpic_beam: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  faults       7 of 7 items passed     (5 bench patches, utilization, current density)
+   PASS  mutants      2 of 2 items passed     (29 of 30, 14 of 20 in control logic)
+   PASS  record       16 of 16 items passed
+
+   SIGNOFF PASS xpic_top: 33 passed; not applicable: frozen
+   PASS  rebuilt      1 of 1 items passed     (runs/handoff_manifest.txt equals build/handoff/MANIFEST.txt)
+   PASS  levels       1 of 1 items passed
+   PASS  faults       15 of 15 items passed   (7 bench patches, 8 command faults)
+   PASS  mutants      2 of 2 items passed     (26 of 30, 19 of 20 in control logic)
+   PASS  record       16 of 16 items passed
+
+The top's faults are those of V-2 and ``clock_neighbour``, which puts a
+``ring_update`` wire beside ``clk`` inside its shields and is caught by the
+clock-entry script; ``clock_slew_limit`` now damages the clock slew limit to
+100 ps, since the shielded layout meets the 300 ps of V-2 (worst clock pin
+283 ps).
