@@ -425,7 +425,9 @@ specification and the change alone, before its first layout run.
      - low
      - None needed: the insertion delay stays within its budget, and the
        views are written from the final layout.
-     - the insertion-delay script, 1.874 to 2.595 ns against 5.1 ns (X-2)
+     - the insertion-delay script, 1.874 to 2.595 ns against 5.1 ns (X-2,
+       before the resets were shielded) and 1.987 to 2.618 ns on the
+       layout of release 1.2 (M-5)
    * - DR-22
      - With supplies counted as ground, the noise bound is the coupled
        share times VDD, so its limit cannot fail on its own, and counting
@@ -461,8 +463,8 @@ specification and the change alone, before its first layout run.
        comes within 0.09 um of by fillers of its width. DRC and LVS read the
        filled layout.
      - DRC and LVS of both refilled levels (I-5: drc at both levels, lvs at
-       the partition); the top's whole sign-off on the filled layout is
-       still to run
+       the partition), and the whole sign-off of both filled levels in
+       release 1.2 (W-10, M-5)
    * - DR-26
      - With decaps in every gap of four sites or more, an ECO on the filled
        database has no room for a buffer.
