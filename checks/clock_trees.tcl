@@ -1,11 +1,10 @@
 source [file join [file dirname [info script]] coupling_session.tcl]
 
 # LIMITS
-set share_limit 0.50          ;# coupled share of a clock net's capacitance, slow corner
-set noise_limit 0.50          ;# charge-sharing bound over VDD, fast corner
-set arrival_limit 0.025       ;# ns, arrival change at a register with the coupling doubled, slow corner
-set slack_floor 0.0           ;# ns, func setup and hold with the coupling doubled
-set judged {slow {setup hold} fast {hold}}
+set noise_limit 0.35          ;# glitch bound over VDD, fast corner
+set slack_floor 0.0           ;# ns, every mode, clock nets early and late
+set modes {func shift mbist}
+set judged {slow {setup hold} fast {setup hold}}
 
 proc finish {} {
   global results def_file started level
@@ -26,7 +25,10 @@ if {$level ni {xpic_top xpic_beam}} {
   result inputs 0 "no level $level"
   finish
 }
-set sdc_file [setting CONSTRAINTS $root/constraints/${level}_func.sdc]
+set constraints_dir [file normalize [setting CONSTRAINTS_DIR $root/constraints]]
+foreach mode $modes {
+  set sdc_file($mode) $constraints_dir/${level}_$mode.sdc
+}
 foreach corner {slow fast} {
   set spef_file($corner) [setting SPEF_[string toupper $corner] $build/$level/views/$level.$corner.spef]
 }
@@ -38,7 +40,10 @@ set rules [setting RCX_RULES [setting PDK_ROOT ""]/ihp-sg13g2/libs.tech/librelan
 set out_dir [file normalize [setting CLOCK_TREES_OUT $build/clock_trees/$level]]
 set threads [setting THREADS 4]
 
-set required [list $def_file $sdc_file $spef_file(slow) $spef_file(fast) $rules]
+set required [list $def_file $spef_file(slow) $spef_file(fast) $rules]
+foreach mode $modes {
+  lappend required $sdc_file($mode)
+}
 if {$partition} {
   lappend required $partition_lef $partition_lib(slow) $partition_lib(fast)
 }
@@ -57,6 +62,31 @@ check inputs {
   kit_views
 }
 
+# The specification's derates, as every mode's constraints set them. A clock
+# cell's or net's own derate replaces them, so they are read here.
+proc global_derates {} {
+  global constraints_dir level
+  set derates {}
+  foreach file [glob -nocomplain $constraints_dir/${level}_*.sdc] {
+    foreach line [split [contents $file] \n] {
+      if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell|net)_delay\s*$} $line -> edge value kind]} {
+        dict set derates $edge $kind $value
+      }
+    }
+  }
+  foreach edge {early late} {
+    foreach kind {cell net} {
+      if {![dict exists $derates $edge $kind]} {
+        error "no $edge $kind derate in the constraints of $level"
+      }
+    }
+  }
+  return $derates
+}
+check inputs {
+  set derates [global_derates]
+}
+
 # SESSION OF ONE CORNER
 # One corner a session, because read_spef with -corner replaces that
 # corner's parasitics, while without it a file only replaces its own nets.
@@ -69,9 +99,9 @@ proc corner_files {corner} {
   return $files
 }
 
-# Layout, libraries, the flow's extraction of every net, and the func
+# Layout, libraries, the flow's extraction of every net, and the mode's
 # constraints on the built tree, as the final stage times them.
-proc read_design {corner} {
+proc read_design {corner mode} {
   global tech_lef cell_lef sram_lef partition partition_lef def_file spef_file sdc_file
   read_lef $tech_lef
   read_lef $cell_lef
@@ -85,14 +115,16 @@ proc read_design {corner} {
   }
   read_spef $spef_file($corner)
   set ::clock_tree_built 1
-  read_sdc $sdc_file
+  read_sdc $sdc_file($mode)
   set_propagated_clock [all_clocks]
 }
 
-# Every net of every clock's tree, and its leaf loads. A register is a leaf
-# load on a flop, an SRAM or a partition, and a buffer or clock gate is none.
+# Every net of every clock's tree, its leaf loads, and the arcs of the tree.
+# A register is a leaf load on a flop, an SRAM or a partition, and a buffer
+# or clock gate is none. An arc is a cell's, from its clock input to its
+# output, or a net's, from its driver to one load.
 proc clock_network {} {
-  global clock_loads registers register_kinds
+  global clock_loads registers register_kinds clock_arcs clock_pins arc_objects
   set register_cells {}
   foreach cell [all_registers -cells] {
     dict set register_cells [get_full_name $cell] 1
@@ -100,8 +132,40 @@ proc clock_network {} {
   set clock_loads {}
   set registers {}
   set register_kinds {}
+  set clock_arcs {}
+  set arc_objects {}
+  set clock_pins {}
   foreach clock [all_clocks] {
-    foreach pin [clock_tree_pins $clock] {
+    set queue [get_property $clock sources]
+    set seen {}
+    foreach pin $queue {
+      dict set seen $pin 1
+    }
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+      set pin [lindex $queue $index]
+      dict set clock_pins [get_full_name $pin] $pin
+      foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+          set next [[$edges next] to_pin]
+          if {![sta::is_clock $next]} continue
+          set kind [expr {![$pin is_top_level_port] && ![$next is_top_level_port]
+            && [$pin instance] eq [$next instance] ? "cell" : "net"}]
+          set object [expr {$kind eq "cell" ? [$pin instance] : [$next net]}]
+          if {$object ne "NULL" && $object ne ""} {
+            set owner [get_full_name $object]
+            dict set arc_objects [list $kind $owner] $object
+            dict set clock_arcs [list $kind $owner [get_full_name $pin] [get_full_name $next]] 1
+          }
+          if {![dict exists $seen $next]} {
+            dict set seen $next 1
+            lappend queue $next
+          }
+        }
+        $edges finish
+      }
+    }
+    foreach pin $queue {
       set net [db_net $pin]
       if {$net eq "NULL"} continue
       set name [$net getName]
@@ -118,74 +182,194 @@ proc clock_network {} {
       }
     }
   }
+  set clock_arcs [dict keys $clock_arcs]
 }
 
 proc slacks {} {
   return [list setup [sta::worst_slack -max] hold [sta::worst_slack -min]]
 }
 
-# Latest arrival of a clock's rising edge at each register in ns, empty
-# where none.
-proc register_arrivals {} {
-  global registers
+# Latest and earliest arrival of a clock's rising edge at every pin of the
+# trees, in ns, empty where none.
+proc clock_arrivals {} {
+  global clock_pins
   sta::worst_slack -max
   set times {}
-  dict for {label pin} $registers {
-    set latest ""
-    foreach vertex [$pin vertices] {
-      foreach transition {rise fall} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
-        if {$path eq "NULL" || ![regexp { \S+ \^ \(clock prop\)} [$path tag]]} continue
-        set time [sta::time_sta_ui [$path arrival]]
-        if {$latest eq "" || $time > $latest} {
-          set latest $time
+  dict for {name pin} $clock_pins {
+    foreach min_max {max min} {
+      set found ""
+      foreach vertex [$pin vertices] {
+        foreach transition {rise fall} {
+          set path [sta::vertex_worst_arrival_path_rf $vertex $transition $min_max]
+          if {$path eq "NULL" || ![regexp { \S+ \^ \(clock prop\)} [$path tag]]} continue
+          set time [sta::time_sta_ui [$path arrival]]
+          if {$found eq "" || ($min_max eq "max" ? $time > $found : $time < $found)} {
+            set found $time
+          }
         }
       }
+      dict set times $name $min_max $found
     }
-    dict set times $label $latest
   }
   return $times
 }
 
-# The clock nets with their coupling counted twice, as written by the main
-# session for each corner.
-proc read_doubled_spefs {corner} {
+proc read_copies {factor corner} {
   global out_dir
-  set files [glob -nocomplain $out_dir/clock_nets_*.doubled.$corner.spef]
+  set files [glob -nocomplain $out_dir/clock_nets_*.factor$factor.$corner.spef]
   if {![llength $files]} {
-    error "no doubled clock net parasitics for $corner in $out_dir"
+    error "no clock net parasitics at coupling factor $factor for $corner in $out_dir"
   }
   foreach file $files {
     read_spef $file
   }
 }
 
-# Slack on the flow's extraction, then slack and register arrivals before
-# and after the clock nets' coupling is doubled.
-proc time_states {corner} {
-  set found [dict create flow [slacks]]
-  dict set found arrivals flow [register_arrivals]
-  read_doubled_spefs $corner
-  dict set found doubled [slacks]
-  dict set found arrivals doubled [register_arrivals]
-  return $found
+# EARLY AND LATE CLOCK NETS
+# Each arc of the trees is timed with the coupling counted once, not at all
+# and twice. Its own derate then scales it to the slower case on late paths
+# and to the faster one on early paths, so that setup and hold see launch
+# and capture moved apart, and the timer's reconvergence pessimism removal
+# takes the shared part of the two clock paths out again. Arcs shorter than
+# 0.2 ps keep the common derate.
+proc arc_derates {once none twice} {
+  global clock_arcs derates
+  set factors {}
+  set skipped 0.0
+  set unreached 0
+  foreach arc $clock_arcs {
+    lassign $arc kind owner from to
+    set values {}
+    foreach {edge state min_max} [list late $twice max early $none min] {
+      set times [list [dict get $once $from $min_max] [dict get $once $to $min_max] \
+        [dict get $state $from $min_max] [dict get $state $to $min_max]]
+      if {"" in $times} {
+        incr unreached
+        continue
+      }
+      lassign $times from_once to_once from_state to_state
+      set delay_once [expr {$to_once - $from_once}]
+      set delay_state [expr {$to_state - $from_state}]
+      if {$delay_once < 0.0002} {
+        set skipped [expr {max($skipped, abs($delay_state - $delay_once))}]
+        continue
+      }
+      dict set values $edge [expr {$delay_state / $delay_once}]
+    }
+    dict for {edge ratio} $values {
+      set key [list $kind $owner $edge]
+      if {![dict exists $factors $key]
+          || ($edge eq "late" ? $ratio > [dict get $factors $key] : $ratio < [dict get $factors $key])} {
+        dict set factors $key $ratio
+      }
+    }
+  }
+  set found {}
+  dict for {key ratio} $factors {
+    lassign $key kind owner edge
+    lappend found [list $kind $owner $edge [expr {[dict get $derates $edge $kind] * $ratio}]]
+  }
+  return [list $found $skipped $unreached]
 }
 
-# FAST CORNER SESSION
-# Started by the main session once the clock nets' parasitics are written,
-# and reports to a file of its own.
-if {[info exists ::env(CLOCK_TREES_FAST)]} {
+# Each derate goes on the timer's own object, since names with brackets
+# would be read as patterns, and an empty list would derate the whole design.
+proc apply_derates {found} {
+  global arc_objects
+  set lines {}
+  foreach entry $found {
+    lassign $entry kind owner edge value
+    set object [dict get $arc_objects [list $kind $owner]]
+    set_timing_derate -$edge -${kind}_delay $value $object
+    lappend lines [format "%s %s %s %.5f" $kind $edge $owner $value]
+  }
+  return $lines
+}
+
+# Fastest transition of each net's drivers, none for a net that never
+# switches, and the slowest of each clock net's driver.
+proc net_slews {names min_max} {
+  set slews {}
+  set unknown 0
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      dict set slews $name -1
+      incr unknown
+      continue
+    }
+    set drivers {}
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] in {input inout}} {
+        lappend drivers $port
+      }
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] in {output inout}} {
+        lappend drivers $pin
+      }
+    }
+    set found ""
+    foreach driver $drivers {
+      foreach transition {rise fall} {
+        set slew [get_property $driver slew_${min_max}_$transition]
+        if {$slew eq "" || $slew <= 0.0} continue
+        if {$found eq "" || ($min_max eq "min" ? $slew < $found : $slew > $found)} {
+          set found $slew
+        }
+      }
+    }
+    dict set slews $name $found
+  }
+  return [list $slews $unknown]
+}
+
+# TIMING SESSION OF ONE MODE AND CORNER
+# Started by the main session once the clock nets' copies are written, and
+# reports to a file of its own.
+if {[info exists ::env(CLOCK_TREES_SESSION)]} {
+  lassign $::env(CLOCK_TREES_SESSION) mode corner
   set_thread_count $threads
-  read_design fast
+  read_design $corner $mode
   clock_network
-  write_file $out_dir/fast.timing [time_states fast]
+  set found [dict create extracted [slacks]]
+  read_copies 1 $corner
+  set once [clock_arrivals]
+  dict set found once [slacks]
+  read_copies 0 $corner
+  set none [clock_arrivals]
+  read_copies 2 $corner
+  set twice [clock_arrivals]
+  read_copies 1 $corner
+  lassign [arc_derates $once $none $twice] derated skipped unreached
+  write_file $out_dir/derates.$mode.$corner.txt [join [apply_derates $derated] \n]\n
+  dict set found crossed [slacks]
+  dict set found derated_arcs [llength $derated]
+  dict set found unreached_arcs $unreached
+  dict set found skipped_change $skipped
+  set changes {}
+  dict for {label pin} $registers {
+    set name [get_full_name $pin]
+    set times [list [dict get $twice $name max] [dict get $once $name max] [dict get $none $name min] [dict get $once $name min]]
+    if {"" in $times} continue
+    lassign $times late_twice late_once early_none early_once
+    dict set changes $label [list [expr {$late_twice - $late_once}] [expr {$early_none - $early_once}]]
+  }
+  dict set found changes $changes
+  if {$mode eq "func" && $corner eq "fast"} {
+    dict set found victim_slews [lindex [net_slews [dict keys $clock_loads] max] 0]
+    lassign [net_slews [split [string trim [contents $out_dir/aggressors.txt]] \n] min] slews unknown
+    dict set found aggressor_slews $slews
+    dict set found unknown_aggressors $unknown
+  }
+  write_file $out_dir/session.$mode.$corner.timing $found
   exit 0
 }
 
 # MAIN SESSION AT THE SLOW CORNER
 set_thread_count $threads
 check inputs {
-  read_design slow
+  read_design slow func
 }
 result inputs 1 "$level, $def_file, rules [file tail $rules]"
 set block [ord::get_db_block]
@@ -214,37 +398,33 @@ check "clock nets" {
     dict incr kinds [get_property [$pin instance] ref_name]
   }
   result "clock nets" 1 "[llength $clock_nets] nets of [join [lmap clock [all_clocks] {get_name $clock}] {, }],\
-    [dict size $registers] register clock pins ([join [lmap {cell count} $kinds {format "%d %s" $count $cell}] {, }])"
+    [dict size $registers] register clock pins ([join [lmap {cell count} $kinds {format "%d %s" $count $cell}] {, }]),\
+    [llength $clock_arcs] arcs"
 }
 
 # EXTRACTION
 # The clock nets are extracted twice: on the kit's rules, as the clock entry
-# is, for their coupling, and on the flow's rules, as the final stage
-# extracts every net, for the doubled copies below.
+# is, for how each node's capacitance splits between ground and neighbours,
+# and on the flow's rules, as the final stage and sign-off extract every net,
+# for the capacitance itself.
 check extraction {
   extract_parasitics -ext_model_file $rules -coupling_threshold $coupling_threshold \
     -cc_model $cc_model -context_depth $context_depth
-  if {$coupling_scale != 1.0} {
-    adjust_rc -cc_factor $coupling_scale
-  }
   foreach file [glob -nocomplain $out_dir/clock_nets_*.spef $out_dir/flow_nets_*.spef] {
     file delete $file
   }
   set clock_spefs [write_spef_files $clock_nets $out_dir/clock_nets]
   note "extracted with [file tail $rules], coupling threshold $coupling_threshold fF, cc_model $cc_model,\
-    context depth $context_depth, coupling scaled by $coupling_scale"
+    context depth $context_depth"
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $rcx_rules
   set flow_spefs [write_spef_files $clock_nets $out_dir/flow_nets]
 }
 
-# DOUBLED COPIES
-# Counting a net's coupling twice adds it once more. It is added as
-# capacitance to ground at the node where the kit's rules find it, on the
-# flow's extraction of the net, which is what sign-off times. Both
-# extractions number a net's own nodes alike, since they walk the same wires,
-# but about one net in forty keeps a node that the other merged; its
-# coupling goes to the nearest number of the flow's nodes.
+# COPIES AT EACH COUPLING FACTOR
+# Both extractions number a net's own nodes alike, since they walk the same
+# wires, but about one net in forty keeps a node that the other merged; its
+# share goes to the nearest number of the flow's nodes.
 proc node_key {node map} {
   if {![regexp {^([^:]+)(?::(.+))?$} $node -> head tail]} {
     return ""
@@ -253,9 +433,10 @@ proc node_key {node map} {
   return [expr {$tail eq "" ? $name : "$name:$tail"}]
 }
 
-proc added_coupling {kit_text} {
+# Ground and coupling capacitance at each node of each net, kit's rules.
+proc node_split {kit_text} {
   set map {}
-  set added {}
+  set split {}
   set section ""
   foreach line [split $kit_text \n] {
     set fields [regexp -all -inline {\S+} $line]
@@ -263,7 +444,7 @@ proc added_coupling {kit_text} {
       *NAME_MAP { set section map; continue }
       *D_NET {
         set own [spef_net [lindex $fields 1] $map]
-        dict set added $own {}
+        dict set split $own {}
         set section ""
         continue
       }
@@ -272,36 +453,70 @@ proc added_coupling {kit_text} {
     }
     if {$section eq "map" && [llength $fields] == 2} {
       dict set map {*}$fields
-    } elseif {$section eq "cap" && [llength $fields] == 4} {
-      lassign $fields index first second value
-      set node [expr {[node_net $first $map] eq $own ? $first : $second}]
+    } elseif {$section eq "cap" && [llength $fields] in {3 4}} {
+      if {[llength $fields] == 3} {
+        lassign $fields index node value
+        set slot 0
+      } else {
+        lassign $fields index first second value
+        set node [expr {[node_net $first $map] eq $own ? $first : $second}]
+        set slot 1
+      }
       set key [node_key $node $map]
-      set nodes [dict get $added $own]
-      dict set nodes $key [expr {([dict exists $nodes $key] ? [dict get $nodes $key] : 0.0) + $value}]
-      dict set added $own $nodes
+      set nodes [dict get $split $own]
+      set pair [expr {[dict exists $nodes $key] ? [dict get $nodes $key] : {0.0 0.0}}]
+      lset pair $slot [expr {[lindex $pair $slot] + $value}]
+      dict set nodes $key $pair
+      dict set split $own $nodes
     }
   }
-  return $added
+  return $split
 }
 
 proc nearest_node {key known own} {
   if {![regexp {:(\d+)$} $key -> number]} {
-    error "pin $key of $own is not in the flow's extraction"
+    return ""
   }
   set nearest ""
-  foreach other [dict keys $known] {
+  foreach other $known {
     if {[regexp {:(\d+)$} $other -> other_number] && [string equal -length [string length $own] $other $own]
         && ($nearest eq "" || abs($other_number - $number) < abs([lindex $nearest 1] - $number))} {
       set nearest [list $other $other_number]
     }
   }
-  if {$nearest eq ""} {
-    error "node $key of $own is not in the flow's extraction"
-  }
   return [lindex $nearest 0]
 }
 
-proc with_added_coupling {flow_text added} {
+# The coupled fraction of each node of the flow's extraction. A pin node that
+# the kit's extraction lacks takes the net's own fraction.
+proc node_fractions {own nodes flow_keys} {
+  set ground 0.0
+  set coupled 0.0
+  foreach {key pair} $nodes {
+    set ground [expr {$ground + [lindex $pair 0]}]
+    set coupled [expr {$coupled + [lindex $pair 1]}]
+  }
+  set whole [expr {$ground + $coupled > 0.0 ? $coupled / ($ground + $coupled) : 0.0}]
+  set fractions {}
+  foreach key $flow_keys {
+    set source $key
+    if {![dict exists $nodes $source]} {
+      set source [nearest_node $key [dict keys $nodes] $own]
+    }
+    if {$source eq ""} {
+      dict set fractions $key $whole
+      continue
+    }
+    lassign [dict get $nodes $source] node_ground node_coupled
+    dict set fractions $key [expr {$node_ground + $node_coupled > 0.0 ? $node_coupled / ($node_ground + $node_coupled) : $whole}]
+  }
+  return $fractions
+}
+
+# The flow's extraction of each clock net with every node's capacitance
+# scaled by 1 + (factor - 1) times its coupled fraction. Coupling that the
+# flow's rules keep goes to ground at the net's own node.
+proc factor_copy {flow_text split factor} {
   if {![regexp {\*C_UNIT\s+([0-9.eE+-]+)} $flow_text]} {
     error "no C_UNIT"
   }
@@ -315,38 +530,42 @@ proc with_added_coupling {flow_text added} {
       *D_NET {
         lassign $fields - id total
         set own [spef_net $id $map]
-        if {![dict exists $added $own]} {
+        if {![dict exists $split $own]} {
           error "$own is not in the kit's extraction"
         }
         set header [llength $out]
-        set known {}
-        set last 0
+        set cap_lines {}
         set section ""
       }
-      *CAP { set section cap }
+      *CAP { set section cap; lappend out $line; continue }
       *RES {
-        set extra 0.0
-        dict for {key value} [dict get $added $own] {
-          if {![dict exists $known $key]} {
-            set key [nearest_node $key $known $own]
-          }
-          lappend out "[incr last] [dict get $known $key] $value"
-          set extra [expr {$extra + $value}]
+        set keys [lsort -unique [lmap entry $cap_lines {lindex $entry 1}]]
+        set fractions [node_fractions $own [dict get $split $own] $keys]
+        set sum 0.0
+        foreach entry $cap_lines {
+          lassign $entry index key node value
+          set scaled [expr {$value * (1.0 + ($factor - 1.0) * [dict get $fractions $key])}]
+          set sum [expr {$sum + $scaled}]
+          lappend out "$index $node $scaled"
         }
-        lset out $header "*D_NET $id [expr {$total + $extra}]"
+        lset out $header "*D_NET $id $sum"
         set section ""
       }
       *END - *CONN { set section "" }
       default {
         if {$section eq "map" && [llength $fields] == 2} {
           dict set map {*}$fields
-        } elseif {$section eq "cap" && [llength $fields] >= 3} {
-          set last [lindex $fields 0]
-          foreach node [lrange $fields 1 end-1] {
-            if {[node_net $node $map] eq $own} {
-              dict set known [node_key $node $map] $node
-            }
+        } elseif {$section eq "cap" && [llength $fields] in {3 4}} {
+          if {[llength $fields] == 3} {
+            lassign $fields index node value
+          } else {
+            lassign $fields index first second value
+            set node [expr {[node_net $first $map] eq $own ? $first : $second}]
           }
+          lappend cap_lines [list $index [node_key $node $map] $node $value]
+          continue
+        } elseif {$section eq "cap" && [llength $fields]} {
+          error "capacitance line '$line' of $own not understood"
         }
       }
     }
@@ -355,23 +574,87 @@ proc with_added_coupling {flow_text added} {
   return [join $out \n]
 }
 
-check "doubled copies" {
+# Largest wire resistance from each net's driver to any of its nodes, in
+# ohm, flow's rules.
+proc spef_resistance {text} {
+  set map {}
+  set found {}
+  set section ""
+  set own ""
+  set driver ""
+  set edges {}
+  foreach line [split $text \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    switch -exact -- [lindex $fields 0] {
+      *NAME_MAP { set section map; continue }
+      *D_NET {
+        set own [spef_net [lindex $fields 1] $map]
+        set driver ""
+        set edges {}
+        set section ""
+        continue
+      }
+      *CONN { set section conn; continue }
+      *RES { set section res; continue }
+      *CAP - *PORTS { set section ""; continue }
+      *END {
+        if {$driver eq ""} {
+          error "no driver of $own in the flow's extraction"
+        }
+        dict set found $own [farthest $driver $edges]
+        set section ""
+        continue
+      }
+    }
+    if {$section eq "map" && [llength $fields] == 2} {
+      dict set map {*}$fields
+    } elseif {$section eq "conn" && [lindex $fields 0] eq "*I" && [lindex $fields 2] in {O B}} {
+      set driver [lindex $fields 1]
+    } elseif {$section eq "conn" && [lindex $fields 0] eq "*P" && [lindex $fields 2] in {I B}} {
+      set driver [lindex $fields 1]
+    } elseif {$section eq "res" && [llength $fields] == 4} {
+      lassign $fields index first second value
+      dict lappend edges $first $second $value
+      dict lappend edges $second $first $value
+    }
+  }
+  return $found
+}
+
+proc farthest {start edges} {
+  set distance [dict create $start 0.0]
+  set queue [list $start]
+  while {[llength $queue]} {
+    set queue [lassign $queue node]
+    if {![dict exists $edges $node]} continue
+    foreach {next value} [dict get $edges $node] {
+      set through [expr {[dict get $distance $node] + $value}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        dict set distance $next $through
+        lappend queue $next
+      }
+    }
+  }
+  return [tcl::mathfunc::max 0.0 {*}[dict values $distance]]
+}
+
+check copies {
+  foreach file [glob -nocomplain $out_dir/clock_nets_*.factor*.spef $out_dir/derates.* $out_dir/session.* $out_dir/*doubled*.spef] {
+    file delete $file
+  }
+  set resistance {}
   foreach kit_file $clock_spefs flow_file $flow_spefs {
-    set text [with_added_coupling [contents $flow_file] [added_coupling [contents $kit_file]]]
-    foreach {corner scale} $corner_scale {
-      write_file [file rootname $kit_file].doubled.$corner.spef [corner_copy $text $scale]
+    set flow_text [contents $flow_file]
+    set split [node_split [contents $kit_file]]
+    set resistance [dict merge $resistance [spef_resistance $flow_text]]
+    foreach factor {0 1 2} {
+      set text [factor_copy $flow_text $split $factor]
+      foreach {corner scale} $corner_scale {
+        write_file [file rootname $kit_file].factor$factor.$corner.spef [corner_copy $text $scale]
+      }
     }
   }
 }
-
-# The fast session runs beside the rest of this one, each on half the threads.
-file delete $out_dir/fast.timing $out_dir/fast.log
-set fast_threads [expr {max(1, $threads / 2)}]
-set_thread_count [expr {max(1, $threads - $fast_threads)}]
-set ::env(CLOCK_TREES_FAST) 1
-set ::env(THREADS) $fast_threads
-set fast_session [open |[list [info nameofexecutable] -no_init -exit [info script] >& $out_dir/fast.log] w]
-unset ::env(CLOCK_TREES_FAST)
 
 # SPEF
 # Rules that drop coupling would pass every net, so some coupling must show.
@@ -380,13 +663,22 @@ check spef {
   foreach file $clock_spefs {
     set extracted [dict merge $extracted [spef_nets $file]]
   }
+  set flow_extracted {}
+  foreach file $flow_spefs {
+    set flow_extracted [dict merge $flow_extracted [spef_nets $file]]
+  }
   set lost {}
   set coupled 0.0
+  set aggressors {}
   foreach name $clock_nets {
-    if {![dict exists $extracted $name]} {
+    if {![dict exists $extracted $name] || ![dict exists $flow_extracted $name]} {
       lappend lost $name
     } else {
-      set coupled [expr {$coupled + [tcl::mathop::+ 0.0 {*}[dict values [dict get $extracted $name coupling]]]}]
+      set coupling [dict get $extracted $name coupling]
+      set coupled [expr {$coupled + [tcl::mathop::+ 0.0 {*}[dict values $coupling]]}]
+      foreach other [dict keys $coupling] {
+        dict set aggressors $other 1
+      }
     }
   }
   if {[llength $lost]} {
@@ -395,13 +687,50 @@ check spef {
   if {$coupled <= 0.0} {
     error "no coupling on any clock net: the rules drop it"
   }
-  result spef 1 [format "%d clock nets in %d files, %.1f fF of coupling in all" \
-    [dict size $extracted] [llength $clock_spefs] $coupled]
+  write_file $out_dir/aggressors.txt [join [dict keys $aggressors] \n]\n
+  result spef 1 [format "%d clock nets in %d files, %.1f fF of coupling in all on the kit's rules, %d neighbour nets" \
+    [dict size $extracted] [llength $clock_spefs] $coupled [dict size $aggressors]]
 }
 
-# TIMING AT THE SLOW CORNER
-check "slow timing" {
-  set slow_states [time_states slow]
+# TIMING SESSIONS
+# Each mode and corner runs in a session of its own, several at once.
+set sessions {}
+foreach mode $modes {
+  foreach corner {slow fast} {
+    lappend sessions [list $mode $corner]
+  }
+}
+set parallel [expr {max(1, min($threads, [llength $sessions]))}]
+set session_threads [expr {max(1, $threads / $parallel)}]
+set pending $sessions
+set running {}
+while {[llength $pending] || [llength $running]} {
+  while {[llength $pending] && [llength $running] < $parallel} {
+    set pending [lassign $pending session]
+    lassign $session mode corner
+    set ::env(CLOCK_TREES_SESSION) $session
+    set ::env(THREADS) $session_threads
+    set log $out_dir/session.$mode.$corner.log
+    lappend running [list $session [open |[list [info nameofexecutable] -no_init -exit [info script] >& $log] w]]
+    unset ::env(CLOCK_TREES_SESSION)
+  }
+  set first [lindex $running 0]
+  set running [lrange $running 1 end]
+  lassign $first session channel
+  lassign $session mode corner
+  if {[catch {close $channel} message]} {
+    result "timing $mode $corner" 0 "session failed, see $out_dir/session.$mode.$corner.log: [lindex [split $message \n] 0]"
+  }
+}
+set timing {}
+foreach session $sessions {
+  lassign $session mode corner
+  set file $out_dir/session.$mode.$corner.timing
+  if {![file isfile $file]} {
+    result "timing $mode $corner" 0 "no results, see $out_dir/session.$mode.$corner.log"
+    finish
+  }
+  dict set timing $mode $corner [contents $file]
 }
 
 # PIN CAPACITANCE
@@ -451,143 +780,139 @@ check "pin capacitance" {
   }
 }
 
-# FAST CORNER RESULTS
-check "fast timing" {
-  if {[catch {close $fast_session} message]} {
-    error "the fast session failed, see $out_dir/fast.log: [lindex [split $message \n] 0]"
-  }
-  if {![file isfile $out_dir/fast.timing]} {
-    error "the fast session wrote no results, see $out_dir/fast.log"
-  }
-  set fast_states [contents $out_dir/fast.timing]
-  foreach state {flow doubled} {
-    if {![dict exists $fast_states $state hold]} {
-      error "no $state hold slack in $out_dir/fast.timing"
-    }
-  }
-}
-
-# FIGURES
 set report $out_dir/clock_trees.rpt
 set out [open $report w]
 
-# Coupled share and noise bound of each net
-set net_rows {}
+# COUPLED SHARE AND GLITCH BOUND
+# The share is the kit's split applied to the flow's wire capacitance. The
+# glitch bound takes every neighbour, clock nets included, as switching
+# together with its fastest transition at the fast corner, into the victim
+# held by its driver through the net's whole wire resistance:
+# V = VDD * sum(R * Cc / t * (1 - exp(-t / (R * C)))), at most the
+# charge-sharing bound VDD * sum(Cc) / C. R is the driver's slowest
+# transition over 2.2 times the net's load, plus the wire resistance out to
+# the net's farthest node. A neighbour that never switches adds nothing.
 set slow_scale [dict get $corner_scale slow]
 set fast_scale [dict get $corner_scale fast]
-foreach name $clock_nets {
-  set values [dict get $extracted $name]
-  set coupling [dict get $values coupling]
-  set ground [dict get $values ground]
-  set coupled [tcl::mathop::+ 0.0 {*}[dict values $coupling]]
-  set total [expr {($ground + $coupled) * $slow_scale + [dict get $pin_caps $name slow]}]
-  set share [expr {$coupled * $slow_scale / $total}]
-  set noise [expr {$coupled * $fast_scale / (($ground + $coupled) * $fast_scale + [dict get $pin_caps $name fast])}]
-  set ranked [lsort -real -decreasing -stride 2 -index 1 $coupling]
-  set neighbours [lmap {other value} [lrange $ranked 0 7] {format "%s %.1f" $other [expr {$value * $slow_scale}]}]
-  lappend net_rows [list $name $share $noise $total [expr {$coupled * $slow_scale}] \
-    [llength [dict get $clock_loads $name]] $neighbours]
+set fast_session [dict get $timing func fast]
+set victim_slews [dict get $fast_session victim_slews]
+set aggressor_slews [dict get $fast_session aggressor_slews]
+set net_rows {}
+if {[dict get $fast_session unknown_aggressors]} {
+  note "[dict get $fast_session unknown_aggressors] neighbour nets not found by the timer, taken as switching at once"
 }
-
-proc coupling_text {row} {
-  lassign $row name share noise total coupled fanout neighbours
-  return [format "%.1f of %.1f fF coupled at the slow corner (%.0f%%), %d loads: %s fF" \
-    $coupled $total [expr {100 * $share}] $fanout [some $neighbours 3]]
+check noise {
+  foreach name $clock_nets {
+    set kit [dict get $extracted $name]
+    set kit_wire [dict get $kit total]
+    set flow_wire [dict get $flow_extracted $name total]
+    set scale [expr {$kit_wire > 0.0 ? $flow_wire / $kit_wire : 0.0}]
+    set coupling [dict get $kit coupling]
+    set coupled [expr {[tcl::mathop::+ 0.0 {*}[dict values $coupling]] * $scale}]
+    set total_slow [expr {$flow_wire * $slow_scale + [dict get $pin_caps $name slow]}]
+    set total_fast [expr {$flow_wire * $fast_scale + [dict get $pin_caps $name fast]}]
+    set share [expr {$coupled * $slow_scale / $total_slow}]
+    set slew [dict get $victim_slews $name]
+    if {$slew eq ""} {
+      error "no transition at the driver of $name"
+    }
+    set holding [expr {1e3 * $slew / (2.2 * $total_fast) + [dict get $resistance $name] * 1e-3}]
+    set bound 0.0
+    set sharing 0.0
+    set worst {}
+    foreach {other value} $coupling {
+      set cc [expr {$value * $scale * $fast_scale}]
+      set sharing [expr {$sharing + $cc / $total_fast}]
+      if {![dict exists $aggressor_slews $other]} {
+        error "no transition known for $other"
+      }
+      set transition [dict get $aggressor_slews $other]
+      if {$transition eq ""} continue
+      set tau [expr {$holding * $total_fast * 1e-3}]
+      if {$transition <= 0.0} {
+        set part [expr {$cc / $total_fast}]
+      } else {
+        set part [expr {$holding * $cc * 1e-3 / $transition * (1.0 - exp(-$transition / $tau))}]
+      }
+      set bound [expr {$bound + $part}]
+      lappend worst $other $part
+    }
+    set noise [expr {min($bound, $sharing)}]
+    set ranked [lsort -real -decreasing -stride 2 -index 1 $worst]
+    set neighbours [lmap {other part} [lrange $ranked 0 7] {format "%s %.0f%%" $other [expr {100 * $part}]}]
+    lappend net_rows [list $name $share $noise $total_slow [expr {$coupled * $slow_scale}] \
+      [llength [dict get $clock_loads $name]] $holding $neighbours]
+  }
 }
 
 proc noise_text {row} {
   global fast_vdd
-  set noise [lindex $row 2]
-  return [format "bound %.3f V with every neighbour switching, %.0f%% of %.2f V" \
-    [expr {$noise * $fast_vdd}] [expr {100 * $noise}] $fast_vdd]
+  lassign $row name share noise total coupled fanout holding neighbours
+  return [format "bound %.3f V, %.0f%% of %.2f V, %.1f of %.1f fF coupled (%.0f%%), held through %.0f ohm, %d loads; largest: %s" \
+    [expr {$noise * $fast_vdd}] [expr {100 * $noise}] $fast_vdd $coupled $total [expr {100 * $share}] \
+    [expr {1e3 * $holding}] $fanout [some $neighbours 3]]
 }
 
-# Each net over its limit fails on a line of its own.
-foreach {check index limit} [list coupling 1 $share_limit noise 2 $noise_limit] {
-  set ranked [lsort -real -decreasing -index $index $net_rows]
-  set limit_text [format "limit %.0f%%" [expr {100 * $limit}]]
-  set over 0
-  foreach row $ranked {
-    if {[lindex $row $index] > $limit} {
-      result "$check [lindex $row 0]" 0 "[${check}_text $row], $limit_text"
-      incr over
+set ranked [lsort -real -decreasing -index 2 $net_rows]
+set over 0
+foreach row $ranked {
+  if {[lindex $row 2] > $noise_limit} {
+    result "noise [lindex $row 0]" 0 "[noise_text $row], limit [format %.0f [expr {100 * $noise_limit}]]%"
+    incr over
+  }
+}
+if {!$over} {
+  set worst [lindex $ranked 0]
+  result noise 1 "[llength $net_rows] clock nets, worst [lindex $worst 0]: [noise_text $worst], limit [format %.0f [expr {100 * $noise_limit}]]%"
+} else {
+  note "noise: $over of [llength $net_rows] clock nets over the limit"
+}
+set by_share [lsort -real -decreasing -index 1 $net_rows]
+figure clock_trees_share_worst [lindex $by_share 0 1]
+figure clock_trees_share_median [lindex $by_share [expr {[llength $by_share] / 2}] 1]
+figure clock_trees_noise_worst_v [expr {[lindex $ranked 0 2] * $fast_vdd}]
+
+puts $out "CLOCK NETS by glitch bound: bound over VDD, coupled share, total and coupled fF at the slow corner, loads, holding resistance kohm, largest neighbours"
+foreach row $ranked {
+  lassign $row name share noise total coupled fanout holding neighbours
+  puts $out [format "%-40s %5.1f%% %5.1f%% %8.2f %8.2f %5d %6.3f  %s" $name [expr {100 * $noise}] [expr {100 * $share}] \
+    $total $coupled $fanout $holding [join $neighbours ", "]]
+}
+
+# SLACK WITH EARLY AND LATE CLOCK NETS
+foreach mode $modes {
+  dict for {corner kinds} $judged {
+    set found [dict get $timing $mode $corner]
+    foreach kind $kinds {
+      set once [dict get $found once $kind]
+      set crossed [dict get $found crossed $kind]
+      figure clock_trees_${kind}_${mode}_${corner}_ns $crossed
+      result "$kind $mode $corner" [expr {$crossed >= $slack_floor}] \
+        [format "WNS %.3f ns with clock nets early and late, %.3f ns with the coupling counted once, %.3f ns as extracted" \
+          $crossed $once [dict get $found extracted $kind]]
     }
+    note [format "%s %s: %d arc derates, %d arc states without a clock arrival, largest change on an arc under 0.2 ps %.1f ps" \
+      $mode $corner [dict get $found derated_arcs] [dict get $found unreached_arcs] [expr {1e3 * [dict get $found skipped_change]}]]
   }
-  if {!$over} {
-    set worst [lindex $ranked 0]
-    result $check 1 "[llength $net_rows] clock nets, worst [lindex $worst 0]: [${check}_text $worst], $limit_text"
-  } else {
-    note "$check: $over of [llength $net_rows] clock nets over the limit"
-  }
-}
-figure clock_trees_share_worst [lindex [lsort -real -decreasing -index 1 $net_rows] 0 1]
-figure clock_trees_noise_worst_v [expr {[lindex [lsort -real -decreasing -index 2 $net_rows] 0 2] * $fast_vdd}]
-
-puts $out "CLOCK NETS by coupled share: share, noise bound over VDD, total and coupled fF at the slow corner, loads, neighbours"
-foreach row [lsort -real -decreasing -index 1 $net_rows] {
-  lassign $row name share noise total coupled fanout neighbours
-  puts $out [format "%-40s %5.1f%% %5.1f%% %8.2f %8.2f %5d  %s" $name [expr {100 * $share}] [expr {100 * $noise}] \
-    $total $coupled $fanout [join $neighbours ", "]]
 }
 
 # Arrival change at the registers
-# Every change is an increase, so the largest also bounds the change of skew
-# between any two registers.
 foreach corner {slow fast} {
-  check "arrival $corner" {
-    set states [set ${corner}_states]
-    set changes {}
-    set untimed {}
-    set worst_by_kind {}
-    dict for {label time} [dict get $states arrivals flow] {
-      set later [dict get $states arrivals doubled $label]
-      if {$time eq "" || $later eq ""} {
-        lappend untimed $label
-        continue
-      }
-      set change [expr {$later - $time}]
-      lappend changes [list $label $change $time]
-      set kind [dict get $register_kinds $label]
-      if {![dict exists $worst_by_kind $kind] || $change > [dict get $worst_by_kind $kind]} {
-        dict set worst_by_kind $kind $change
-      }
-    }
-    if {[llength $untimed]} {
-      error "no clock arrival at [llength $untimed] registers ([some $untimed 3])"
-    }
-    set changes [lsort -real -decreasing -index 1 $changes]
-    lassign [lindex $changes 0] worst_pin worst_change worst_time
-    set least [lindex $changes end 1]
-    set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap change $changes {lindex $change 1}]] / [llength $changes]}]
-    set kinds [join [lmap {kind change} $worst_by_kind {format "%s +%.1f" $kind [expr {1e3 * $change}]}] ", "]
-    set text [format "+%.1f ps at %s (arrival %.3f ns) with the coupling doubled; worst %s ps;\
-      mean +%.1f ps, least +%.1f ps over %d registers" [expr {1e3 * $worst_change}] $worst_pin $worst_time \
-      $kinds [expr {1e3 * $mean}] [expr {1e3 * $least}] [llength $changes]]
-    figure clock_trees_arrival_change_${corner}_ps [expr {1e3 * $worst_change}]
-    figure clock_trees_arrival_mean_${corner}_ps [expr {1e3 * $mean}]
-    if {$corner eq "slow"} {
-      result "arrival slow" [expr {$worst_change <= $arrival_limit}] [format "%s, limit %.0f ps" $text [expr {1e3 * $arrival_limit}]]
-    } else {
-      note "arrival fast: $text, not held to the limit"
-    }
-    puts $out "\nARRIVAL CHANGE at the $corner corner with the coupling doubled, ps, largest first"
-    foreach change $changes {
-      lassign $change label value time
-      puts $out [format "%-60s %+7.1f  (arrival %.3f ns as extracted)" $label [expr {1e3 * $value}] $time]
-    }
+  set changes [dict get $timing func $corner changes]
+  set rows {}
+  dict for {label pair} $changes {
+    lappend rows [list $label {*}$pair]
   }
-}
-
-# Slack with the coupling doubled
-dict for {corner kinds} $judged {
-  set states [set ${corner}_states]
-  foreach kind $kinds {
-    set flow [dict get $states flow $kind]
-    set twice [dict get $states doubled $kind]
-    figure clock_trees_${kind}_${corner}_ns $flow
-    figure clock_trees_${kind}_${corner}_doubled_ns $twice
-    result "$kind $corner" [expr {$twice >= $slack_floor}] \
-      [format "func WNS %.3f ns with the clock nets' coupling doubled, %.3f ns as extracted" $twice $flow]
+  set latest [lindex [lsort -real -decreasing -index 1 $rows] 0]
+  set earliest [lindex [lsort -real -increasing -index 2 $rows] 0]
+  figure clock_trees_arrival_late_${corner}_ps [expr {1e3 * [lindex $latest 1]}]
+  figure clock_trees_arrival_early_${corner}_ps [expr {1e3 * [lindex $earliest 2]}]
+  note [format "func %s: arrival up to %+.1f ps late (%s) and %+.1f ps early (%s) over %d registers" $corner \
+    [expr {1e3 * [lindex $latest 1]}] [lindex $latest 0] [expr {1e3 * [lindex $earliest 2]}] [lindex $earliest 0] [llength $rows]]
+  puts $out "\nARRIVAL CHANGE at the $corner corner, func, ps: coupling twice (late), none (early)"
+  foreach row [lsort -real -decreasing -index 1 $rows] {
+    lassign $row label late early
+    puts $out [format "%-60s %+7.1f %+7.1f" $label [expr {1e3 * $late}] [expr {1e3 * $early}]]
   }
 }
 close $out
