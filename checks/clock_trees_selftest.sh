@@ -10,8 +10,8 @@ cd "$root"
 # name, line that must (damaged cases) or must not (good) appear. Each case
 # runs the tree check on the partition's final layout, damaged as below.
 table="
-good       FAIL coupling clk:
-neighbour  FAIL coupling clk:
+good       FAIL noise clk_sram:
+neighbour  FAIL noise clk_sram:
 missing    FAIL inputs:
 "
 
@@ -23,14 +23,14 @@ while read -r name expected; do
   def=$scratch/$name.def
 
   # DAMAGE
-  # neighbour: wires of rst_n beside the partition's clk net at minimum
-  # spacing, on both sides of every straight piece. missing: no layout at all.
+  # neighbour: wires of rst_n beside the SRAM branch's root net clk_sram at
+  # minimum spacing, on both sides of every straight piece. missing: no layout.
   case $name in
     good)
       def=$build/xpic_beam/6_final.def
       ;;
     neighbour)
-      if ! GOOD_DEF=$build/xpic_beam/6_final.def BAD_DEF=$def CLOCK_NET=clk AGGRESSOR=rst_n EVERY_SHAPE=1 \
+      if ! GOOD_DEF=$build/xpic_beam/6_final.def BAD_DEF=$def CLOCK_NET=clk_sram AGGRESSOR=rst_n EVERY_SHAPE=1 \
           openroad -exit -no_init tests/faults/clock_neighbour.tcl > "$scratch/$name.damage.log" 2>&1; then
         echo "BAD  $name: damage did not apply, see $scratch/$name.damage.log"
         failed=$((failed + 1))
@@ -46,7 +46,7 @@ while read -r name expected; do
     openroad -exit -no_init checks/clock_trees.tcl > "$log" 2>&1
   status=$?
   line=$(grep -F "$expected" "$log" | head -1)
-  # The good layout must finish with clk passing, whatever else fails.
+  # The good layout must finish with clk_sram passing, whatever else fails.
   if [ "$name" = good ]; then
     if [ -z "$line" ] && grep -q "^PASS clock nets:" "$log" && grep -q "^clock_trees: " "$log"; then
       echo "OK   $name: no '$expected' line, $(grep '^clock_trees: ' "$log")"
