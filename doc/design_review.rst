@@ -626,10 +626,10 @@ Clock-tree limits
 
 The clock-tree limits (Specification, Clock trees) were reviewed from the
 requirements and the specification alone, after the first measurement of
-both levels (X-3) had failed them. None of the faults below is fixed in
-release 1.3. The limits stand as written and unmet, and the item is pending
-with its figures (signoff/pending, ``clock_trees``), so each row names what a
-restated rule must do.
+both levels (X-3) had failed them. After release 1.3 the limits were
+restated along these rows and the script rewritten to them (runs: Clock
+entry, X-4). The layouts of release 1.3 miss the restated limits too, and
+the item stays pending with its figures (signoff/pending, ``clock_trees``).
 
 .. list-table::
    :header-rows: 1
@@ -648,54 +648,58 @@ restated rule must do.
        launch and capture, so on a hold path the two cancel. A factor of 2
        is no bound against a fast aggressor either.
      - high
-     - Open: time each clock net early (factor 0) and late (factor 2) and
-       apply them crosswise for setup and hold, with the common path
-       removed, and limit the skew change per path.
-     - not covered; pending
+     - Each tree arc is timed with its coupling counted none and twice and
+       takes early and late derates from the ratio, so that setup and hold
+       see launch and capture moved apart, with the common path removed by
+       the timer. The slack limit bounds the skew change on every path.
+     - the clock-tree script (X-4); unmet, pending
    * - DR-43
      - The 25 ps arrival limit cannot be met without shielding: a seven-flop
        leaf at a 50% share gains 26 ps alone, and the run to the SRAMs
        about 45 ps. The 50% share and noise limits then never bind.
      - high
-     - Open: a shielded or widely spaced rule for trunk and branch nets,
-       with its tracks and its insertion delay budgeted, and the share limit
-       set from the delay limit.
-     - not covered; X-3 and the three tries in the partition
+     - The absolute arrival and share limits are gone. The restated slack
+       limit still needs the trees out of the logic's wiring (shielded or
+       widely spaced trunk and branch tracks), which is not yet laid out.
+     - X-3, X-4 and the tries in the partition; open
    * - DR-44
      - The share and noise limits count signal nets only: a gated leaf
        beside an active sibling or ``ring_clk`` beside a gated ``clk`` leaf
        can glitch and pass.
      - medium
-     - Open: count every net that can switch while the victim is static,
-       other clocks and other gated branches included.
-     - not covered; pending
+     - Every neighbour counts in the glitch bound and in the early and late
+       timing, clock nets and gated branches included.
+     - the clock-tree script (X-4)
    * - DR-45
      - Half of VDD is the Liberty's delay threshold, not a noise margin; a
        0.63 V bound passes while the unity-gain point is near 0.58 V, and
        the SRAM clock input has no noise threshold.
      - medium
-     - Open: a limit of about 0.35 to 0.4 of VDD, or a glitch height and
-       width curve, with margin at the SRAM clock pins.
-     - not covered; pending
+     - 35% of VDD on a driven-victim glitch bound, below the clock loads'
+       measured unity-gain points, with the SRAM clock pins held alike.
+     - the clock-tree script (X-4); the margin run (runs: Clock input
+       margin)
    * - DR-46
      - Each level is checked alone, so a boundary hop sees only one level's
        change, and the partition's clock port is driven ideally.
      - medium
-     - Open: the check run flat with both levels' changed parasitics.
-     - not covered; pending
+     - Open: the check run flat with both levels' early and late arcs.
+     - not covered
    * - DR-47
      - The added coupling goes on top of the flow's extraction, which keeps
        coupling only below 0.42 um, so coupling between 0.42 and 2.5 um is
        counted once, not twice.
      - medium
-     - Open: work the change out on the kit's extraction alone, at factors
-       0, 1 and 2.
-     - not covered; pending
+     - Copies at factors 0, 1 and 2 are made from one extraction, the
+       flow's capacitance split node by node as the kit's rules split it.
+       The kit's rules alone give 2.4 times the capacitance (runs: RC
+       calibration), so they are not timed on directly.
+     - the clock-tree script (X-4)
    * - DR-48
      - The slack check covers func only, not shift or mbist.
      - medium
-     - Open: apply it in every mode.
-     - not covered; pending
+     - The slack limit holds in func, shift and mbist, at both corners.
+     - the clock-tree script (X-4)
    * - DR-49
      - The spare check fails any metal-only change that joins a spare flop's
        clock to a leaf.
@@ -720,9 +724,9 @@ restated rule must do.
        a shift of the port registers against the chip's tree is not in the
        port budgets or the hand-off notes.
      - low
-     - Open, with DR-42: skew change per path, and the port shift stated as
-       an allowance.
-     - not covered
+     - The arrival limit is gone and the skew change per path is inside the
+       slack limit (DR-42). Open: the port shift stated as an allowance.
+     - the clock-tree script (X-4) for the skew; the port shift not covered
 
 Found sound on recomputation: the split of the 25 ps, the entry's 10 ps, the
 SRAM read path with the change, the port and insertion budgets, the

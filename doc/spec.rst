@@ -535,9 +535,9 @@ Clock trees
 Below the entry the trees run among the logic's own wires: the partition's
 through the multiplier array, and the top's through the arm, whose rows are
 about 80% full. Every net of every clock tree at both levels, from the clock
-port through buffers and clock gates to the registers, is held to these
-limits on the final layout. The registers are the flop and SRAM clock pins,
-and at the top also the partitions' ``clk`` pins.
+port through buffers and clock gates to the registers, is judged on the final
+layout. The registers are the flop and SRAM clock pins, and at the top also
+the partitions' ``clk`` pins.
 
 .. list-table:: Clock tree limits
    :header-rows: 1
@@ -546,42 +546,56 @@ and at the top also the partitions' ``clk`` pins.
    * - figure
      - limit
      - corner
-   * - coupling to signal nets, share of the net's capacitance
-     - at most 50%
-     - slow
-   * - noise bound with every neighbour switching together,
-       VDD times coupling over total capacitance
-     - at most 50% of VDD
+   * - glitch bound of each tree net, every neighbour switching together
+       into the net as its driver holds it
+     - at most 35% of VDD
      - fast, 1.32 V
-   * - arrival change at any register with every clock net's coupling
-       counted twice
-     - at most 25 ps
-     - slow
-   * - func setup and hold slack with that change applied
+   * - setup and hold slack in func, shift and mbist, each tree arc timed
+       early with its coupling counted none and late with it counted twice
      - at least 0 ns
-     - setup at slow, hold at slow and fast
+     - slow and fast
 
-- Coupling comes from the same extraction as at the clock entry, the kit's
-  rules taken as they are. Counting a net's coupling twice adds it once more,
-  as capacitance to ground at the node where it is found, to the flow's own
-  extraction of the net, which is what sign-off times. The partition is
-  timed alone with its constraints, and the top with the partition's timing
-  views.
-- The noise limit is the receivers' switching point. The Liberty views of
-  every cell and of the SRAM take their inputs as switching at half of VDD.
-  The charge-sharing bound takes the net as floating and lies above any real
-  glitch, so a net whose bound stays below that point cannot switch a
-  receiver, and no further margin is kept. With supplies counted as ground
-  the bound is the coupled share times VDD, so the share limit is the same
-  50%.
-- Both levels repair hold with 0.10 ns in hand. We give half of it to
-  crosstalk on the clock trees and split that evenly between the levels,
-  because a path from a top register into a partition register sees the
-  change of both, which gives 25 ps at each level. Every change is an
-  increase, so the largest one also bounds the change of skew between any two
-  registers. It is judged at the slow corner, where it is largest.
-- The slack limit judges every path against the slack it keeps, with only
-  the constraints' uncertainty and derates as margin.
+- A tree net's capacitance is the flow's extraction, which is what sign-off
+  times. How each node's capacitance splits between ground and neighbours is
+  taken from the kit's rules, which keep coupling out to 2.5 um of spacing,
+  while the flow's rules book coupling beyond 0.42 um as ground. The kit's
+  rules alone give the partition's clock nets 2.4 times the flow's
+  capacitance, so they set only the split.
+- Every neighbour counts, other clock nets and other gated branches
+  included, since a gated branch that is held low can be lifted by an active
+  sibling beside it.
+- A tree net is always driven, by a buffer, a clock gate or the port. Its
+  glitch is bounded by the single-pole estimate
+  V = VDD * sum(R * Cc / t * (1 - exp(-t / (R * C)))) over the neighbours,
+  and never taken above the charge-sharing bound VDD * sum(Cc) / C. Here Cc
+  is a neighbour's coupling, t its driver's fastest transition at the fast
+  corner, C the net's capacitance with its pins, and R the driver's slowest
+  transition over 2.2 C plus the wire resistance out to the net's farthest
+  node. A neighbour that never switches (a tie net) adds nothing.
+- The limit of 35% of VDD lies below the unity-gain point of the clock
+  loads' input stages (runs: Clock input margin), so a glitch under it is
+  not amplified by any of them. It is a limit on the peak, whatever the
+  glitch's width. The SRAM's clock input has no model below its pins and is
+  held to the same limit.
+- Counting a neighbour's coupling none or twice bounds the effect of its
+  switching with or against the net. Each tree arc (a buffer or gate from
+  its clock input to its output, and a net from its driver to a load) is
+  timed three times on those copies of the extraction, and takes its own
+  late and early derate from the ratio of its delays, on top of the
+  constraints' own 5%. Setup then sees the launch clock late and the capture
+  clock early, hold the reverse, and the timer's reconvergence pessimism
+  removal takes the shared part of the two clock paths out again. No timing
+  windows are used, so every neighbour is taken as switching at the worst
+  moment.
+- The slack limit keeps only the constraints' uncertainty and derates as
+  margin. It also bounds the skew that crosstalk can add between any two
+  registers on a path, so the arrival changes at the registers are reported
+  and not limited. The shift of the top's port registers against the chip's
+  tree is not yet budgeted at the ports.
+- Each level is timed alone, the partition with its own constraints and the
+  top with the partition's timing views. A flat check with both levels'
+  copies is not yet made.
+- The coupled share of each net is reported and not limited.
 - The entry's limits above are tighter and stay as they are, since the port
   nets run 860 um side by side from a driver outside the block.
 - The project's clock-tree script checks these limits at both levels.
