@@ -692,8 +692,9 @@ the item stays pending with its figures (signoff/pending, ``clock_trees``).
      - medium
      - Copies at factors 0, 1 and 2 are made from one extraction, the
        flow's capacitance split node by node as the kit's rules split it.
-       The kit's rules alone give 2.4 times the capacitance (runs: RC
-       calibration), so they are not timed on directly.
+       The kit's rules alone give 1.1 to 3.9 times the capacitance (runs:
+       Wire capacitance against the kit's process stack), so they are not
+       timed on directly.
      - the clock-tree script (X-4)
    * - DR-48
      - The slack check covers func only, not shift or mbist.

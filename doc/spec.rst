@@ -558,9 +558,12 @@ the partitions' ``clk`` pins.
 - A tree net's capacitance is the flow's extraction, which is what sign-off
   times. How each node's capacitance splits between ground and neighbours is
   taken from the kit's rules, which keep coupling out to 2.5 um of spacing,
-  while the flow's rules book coupling beyond 0.42 um as ground. The kit's
-  rules alone give the partition's clock nets 2.4 times the flow's
-  capacitance, so they set only the split.
+  while the flow's rules book coupling beyond 0.42 um as ground. Against a
+  field solution of the kit's process stack the flow's rules are within 11%
+  in total capacitance, while the kit's rules give 1.1 to 3.9 times the total
+  and overstate the coupled share by 6 to 35 points up to 1.26 um of spacing
+  (runs: Wire capacitance against the kit's process stack). They therefore
+  set only the split, which errs towards more coupling.
 - Every neighbour counts, other clock nets and other gated branches
   included, since a gated branch that is held low can be lifted by an active
   sibling beside it.
@@ -572,9 +575,10 @@ the partitions' ``clk`` pins.
   corner, C the net's capacitance with its pins, and R the driver's slowest
   transition over 2.2 C plus the wire resistance out to the net's farthest
   node. A neighbour that never switches (a tie net) adds nothing.
-- The limit of 35% of VDD lies below the unity-gain point of the clock
-  loads' input stages (runs: Clock input margin), so a glitch under it is
-  not amplified by any of them. It is a limit on the peak, whatever the
+- The limit of 35% of VDD lies below the unity-gain points of the clock
+  loads' input stages, at least 42% of VDD at the three sign-off corners and
+  38.5% at the skewed ones (runs: Clock input margin), so a glitch under it
+  is not amplified by any of them. It is a limit on the peak, whatever the
   glitch's width. The SRAM's clock input has no model below its pins and is
   held to the same limit.
 - Counting a neighbour's coupling none or twice bounds the effect of its
