@@ -305,9 +305,10 @@ clock-entry: $(BUILD)/xpic_top/6_final.odb
 	  > $(BUILD)/clock_coupling/clock_coupling.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|FIGURE|NOTE)" $(BUILD)/clock_coupling/clock_coupling.log; exit $$status
 
-# Coupled share, noise bound and register arrival change of every clock-tree
-# net at each level, and func slack with the clock nets' coupling doubled.
-# Every level runs, and the target fails where any fails.
+# Glitch bound of every clock-tree net at each level, and slack in every mode
+# and corner with each tree arc early and late, at each level and then flat
+# with both levels' arcs. Every step runs, and the target fails where any
+# fails.
 .PHONY: clock-trees clock-trees-selftest
 clock-trees: $(BUILD)/xpic_top/6_final.odb
 	@status=0; for level in $(LEVELS); do \
@@ -315,7 +316,12 @@ clock-trees: $(BUILD)/xpic_top/6_final.odb
 	  LEVEL=$$level CLOCK_TREES_OUT=$(BUILD)/clock_trees/$$level THREADS=$(THREADS) \
 	    openroad -exit -no_init checks/clock_trees.tcl > $(BUILD)/clock_trees/$$level/clock_trees.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|FIGURE|NOTE|SUMMARY|clock_trees:)" $(BUILD)/clock_trees/$$level/clock_trees.log; \
-	done; exit $$status
+	done; \
+	mkdir -p "$$(readlink -m $(BUILD)/clock_trees/flat)"; \
+	FLAT_OUT=$(BUILD)/clock_trees/flat THREADS=$(THREADS) sta -no_splash -exit checks/clock_trees_flat.tcl \
+	  > $(BUILD)/clock_trees/flat/clock_trees_flat.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|FIGURE|NOTE|clock_trees_flat:)" $(BUILD)/clock_trees/flat/clock_trees_flat.log; \
+	exit $$status
 
 # The tree check on a damaged partition layout and without its inputs.
 clock-trees-selftest: $(BUILD)/xpic_beam/6_final.odb
