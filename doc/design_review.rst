@@ -661,7 +661,7 @@ the item stays pending with its figures (signoff/pending, ``clock_trees``).
      - The absolute arrival and share limits are gone. The restated slack
        limit still needs the trees out of the logic's wiring (shielded or
        widely spaced trunk and branch tracks), which is not yet laid out.
-     - X-3, X-4 and the tries in the partition; open
+     - X-3, X-4 and the tries in the partition (X-3, X-5); open
    * - DR-44
      - The share and noise limits count signal nets only: a gated leaf
        beside an active sibling or ``ring_clk`` beside a gated ``clk`` leaf
@@ -683,8 +683,8 @@ the item stays pending with its figures (signoff/pending, ``clock_trees``).
      - Each level is checked alone, so a boundary hop sees only one level's
        change, and the partition's clock port is driven ideally.
      - medium
-     - Open: the check run flat with both levels' early and late arcs.
-     - not covered
+     - The check runs flat as well, with both levels' early and late arcs.
+     - the flat clock-tree timing (X-4); unmet, pending
    * - DR-47
      - The added coupling goes on top of the flow's extraction, which keeps
        coupling only below 0.42 um, so coupling between 0.42 and 2.5 um is

@@ -594,11 +594,14 @@ the partitions' ``clk`` pins.
 - The slack limit keeps only the constraints' uncertainty and derates as
   margin. It also bounds the skew that crosstalk can add between any two
   registers on a path, so the arrival changes at the registers are reported
-  and not limited. The shift of the top's port registers against the chip's
-  tree is not yet budgeted at the ports.
+  and not limited. The port budgets count from a reference register's clock
+  pin, whose arrival takes the same derates, so a port path moves with that
+  register and the shift of the port registers against the chip's tree is
+  not seen. It is not yet budgeted at the ports.
 - Each level is timed alone, the partition with its own constraints and the
-  top with the partition's timing views. A flat check with both levels'
-  copies is not yet made.
+  top with the partition's timing views, and then flat with the top's
+  constraints and both levels' early and late arcs, the partition's on each
+  of its four instances.
 - The coupled share of each net is reported and not limited.
 - The entry's limits above are tighter and stay as they are, since the port
   nets run 860 um side by side from a driver outside the block.
