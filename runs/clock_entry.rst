@@ -251,3 +251,125 @@ timing (the top's views carry the partition's tree as extracted), the shift
 and mbist modes, and a noise figure that counts the driver. About one net
 in forty has a node that only one of the two extractions keeps, and its
 added coupling goes to the nearest node of the other.
+
+X-4: restated clock-tree limits on release 1.3
+----------------------------------------------
+
+The clock-tree limits were restated after the review of X-3 (Specification,
+Clock trees; design review, DR-42 to DR-52), and the script rewritten to
+them (commit 6ad60ed, self-test 6432aa8, flat timing b598a5f). Each net's
+capacitance is now the flow's extraction, split between ground and
+neighbours as the kit's rules split it, since the kit's rules alone give
+1.1 to 3.9 times the capacitance of a field solution of the kit's stack
+(runs: Wire capacitance against the kit's process stack). Each tree arc is
+timed with the coupling counted once, none and twice, takes early and late
+derates from the ratios, and setup and hold are timed in every mode and
+corner with launch and capture moved apart and the common path removed. The
+glitch bound counts every neighbour, clock nets included, into a net held by
+its driver. We ran it on the layouts of release 1.3 (scratch build r13) at
+six threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ``xpic_beam``
+     - ``xpic_top``
+     - flat
+   * - clock nets, registers, tree arcs
+     - 891, 3,712, 9,244
+     - 1,154, 4,481, 11,302
+     - 18,756 arc derates
+   * - nets over the 35% glitch limit (worst)
+     - 24 (0.860 V, 65%)
+     - 3 (0.703 V, 53%)
+     -
+   * - of those, largest neighbour another clock net
+     - 18
+     - 2
+     -
+   * - coupled share, worst and median
+     - 80%, 24%
+     - 85%, 23%
+     -
+   * - setup func slow, early and late (as extracted)
+     - -0.298 (+0.086) ns
+     - -0.306 (+0.083) ns
+     - -0.306 (+0.083) ns
+   * - hold func slow, early and late (as extracted)
+     - -0.182 (+0.365) ns
+     - +0.022 (+0.383) ns
+     - -0.182 (+0.365) ns
+   * - hold func fast, early and late (as extracted)
+     - -0.107 (+0.105) ns
+     - -0.068 (+0.107) ns
+     - -0.107 (+0.105) ns
+   * - register arrival, slow: latest and earliest change
+     - +416, -422 ps
+     - +341, -337 ps
+     -
+   * - time on six threads
+     - 66 s
+     - 86 s
+     - 84 s
+
+Shift and mbist give the same hold figures, and mbist the same setup; shift
+setup keeps +5.866 ns in the partition and +0.678 ns at the top. Setup at
+the fast corner passes everywhere.
+
+::
+
+   FAIL noise clknet_2_1_0__00401_: bound 0.860 V, 65% of 1.32 V, 120.1 of 154.6 fF coupled (78%), held through 922 ohm, 2 loads; largest: clknet_2_0_0__00418_ 28%, clknet_2_0_0__00408_ 28%, net11555 2%, ..., limit 35%
+   FAIL setup func slow: WNS -0.298 ns with clock nets early and late, 0.086 ns with the coupling counted once, 0.086 ns as extracted
+   FAIL hold func fast: WNS -0.107 ns with clock nets early and late, 0.105 ns with the coupling counted once, 0.105 ns as extracted
+   clock_trees: 7 passed, 32 failed
+   FAIL noise clknet_1_0_0_clk_sram: bound 0.703 V, 53% of 1.32 V, 108.4 of 132.6 fF coupled (82%), held through 846 ohm, 1 loads; largest: clknet_0_clk 33%, clk_sram 3%, net7176 1%, ..., limit 35%
+   FAIL setup func slow: WNS -0.306 ns with clock nets early and late, 0.083 ns with the coupling counted once, 0.083 ns as extracted
+   clock_trees: 10 passed, 8 failed
+   clock_trees_flat: 34 passed, 8 failed
+
+Most nets over the glitch limit sit beside another clock net: in the
+partition the trunks of different clock gates run side by side out of the
+gate bank (``clknet_2_0_0__00401_`` beside ``__00408_`` and ``__00418_``), and
+at the top the SRAM branch runs beside ``clknet_0_clk``. A gated trunk that
+is held low beside an active one is exactly the case the review named
+(DR-44). The partition's worst setup path runs from
+``u_taps.u_sram1.capture[28]`` to ``u_fir.part_im[3][15]``. Its clock paths
+part after ``clkbuf_2_0__f_clk``, and the six stages of the launch side take
+about 0.2 ns more late, while the seven of the capture side, through the
+gate ``u_fir.g_cg[2]``, take about 0.2 ns less early. Reconvergence
+pessimism removal gives back 0.191 ns on the shared part. Slack of this size
+needs most of the coupling off the divergent tree nets, which only shielded
+or widely spaced clock tracks give.
+
+The rehearsals' ECO layouts (E-2 in scratch build eco, E-5 in r13) give the
+same figures as the release's, so a metal-only change adds no tree net over
+the limits (DR-51).
+
+``make clock-trees-selftest`` now draws ``rst_n`` beside the SRAM branch's
+root net ``clk_sram``, since the same damage on the short port net ``clk``
+gave a bound of only 22% of VDD:
+
+::
+
+   OK   good: no 'FAIL noise clk_sram:' line, clock_trees: 7 passed, 32 failed
+   OK   neighbour: FAIL noise clk_sram: bound 0.683 V, 52% of 1.32 V, 88.6 of 133.4 fF coupled (66%), held through 472 ohm, 1 loads; largest: rst_n 52%, clknet_leaf_4__00422_ 0%, _23941_ 0%, ..., limit 35%
+   OK   missing: FAIL inputs: missing /var/cache/xpic/s16/selftest/missing.def
+   clock_trees_selftest: 3 passed, 0 failed
+
+Left out or estimated:
+
+- No timing windows, so every neighbour switches at the worst moment for
+  every edge. This bounds the effect and overstates it.
+- The derates carry each arc's delay change only. The change of slew at a
+  register's clock pin, which moves its clock-to-output and setup time a
+  little, is not carried.
+- The kit's split overstates the coupled share by 6 to 35 points against the
+  field solution, which errs towards more coupling.
+- The holding resistance is the driver's slowest transition over 2.2 times
+  the load, which counts the input slew's part as resistance, plus the wire
+  out to the farthest node. Both err high.
+- The port budgets count from a reference register whose arrival moves with
+  the derates, so port paths move with it and the port shift is not seen
+  (DR-52, open).
