@@ -214,11 +214,11 @@ proc clock_arrivals {} {
   return $times
 }
 
-proc read_copies {factor corner} {
+proc read_copies {state corner} {
   global out_dir
-  set files [glob -nocomplain $out_dir/clock_nets_*.factor$factor.$corner.spef]
+  set files [glob -nocomplain $out_dir/clock_nets_*.$state.$corner.spef]
   if {![llength $files]} {
-    error "no clock net parasitics at coupling factor $factor for $corner in $out_dir"
+    error "no $state clock net parasitics for $corner in $out_dir"
   }
   foreach file $files {
     read_spef $file
@@ -226,12 +226,10 @@ proc read_copies {factor corner} {
 }
 
 # EARLY AND LATE CLOCK NETS
-# Each arc of the trees is timed with the coupling counted once, not at all
-# and twice. Its own derate then scales it to the slower case on late paths
-# and to the faster one on early paths, so that setup and hold see launch
-# and capture moved apart, and the timer's reconvergence pessimism removal
-# takes the shared part of the two clock paths out again. Arcs shorter than
-# 0.2 ps keep the common derate.
+# Each arc of the trees is timed on the early, once and late copies. Its own
+# derate then scales it to the slower case on late paths and to the faster
+# one on early paths, so that setup and hold see launch and capture moved
+# apart. Arcs shorter than 0.2 ps keep the common derate.
 proc arc_derates {once none twice} {
   global clock_arcs derates
   set factors {}
@@ -333,17 +331,26 @@ if {[info exists ::env(CLOCK_TREES_SESSION)]} {
   read_design $corner $mode
   clock_network
   set found [dict create extracted [slacks]]
-  read_copies 1 $corner
+  read_copies once $corner
   set once [clock_arrivals]
   dict set found once [slacks]
-  read_copies 0 $corner
+  read_copies early $corner
   set none [clock_arrivals]
-  read_copies 2 $corner
+  read_copies late $corner
   set twice [clock_arrivals]
-  read_copies 1 $corner
+  read_copies once $corner
   lassign [arc_derates $once $none $twice] derated skipped unreached
   write_file $out_dir/derates.$mode.$corner.txt [join [apply_derates $derated] \n]\n
-  dict set found crossed [slacks]
+
+  # Launch and capture of a setup check are different edges, and the
+  # neighbours' activity at one says nothing of the other, so the crosstalk
+  # on the shared part of the clock paths is not removed for setup. Setup is
+  # timed with no reconvergence credit at all, which also gives up the
+  # credit of the constraints' own 5%. Hold compares one edge and keeps it.
+  sta::set_crpr_enabled 0
+  set setup_crossed [sta::worst_slack -max]
+  sta::set_crpr_enabled 1
+  dict set found crossed [list setup $setup_crossed hold [sta::worst_slack -min]]
   dict set found derated_arcs [llength $derated]
   dict set found unreached_arcs $unreached
   dict set found skipped_change $skipped
@@ -433,8 +440,9 @@ proc node_key {node map} {
   return [expr {$tail eq "" ? $name : "$name:$tail"}]
 }
 
-# Ground and coupling capacitance at each node of each net, kit's rules.
-proc node_split {kit_text} {
+# Ground capacitance, coupling to neighbours no faster than the net and
+# coupling to faster ones at each node of each net, kit's rules.
+proc node_split {kit_text faster} {
   set map {}
   set split {}
   set section ""
@@ -462,11 +470,17 @@ proc node_split {kit_text} {
         set node [expr {[node_net $first $map] eq $own ? $first : $second}]
         set slot 1
       }
+      if {$slot == 1} {
+        set other [expr {$node eq $first ? [node_net $second $map] : [node_net $first $map]}]
+        if {[dict exists $faster $own $other]} {
+          set slot 2
+        }
+      }
       set key [node_key $node $map]
       set nodes [dict get $split $own]
-      set pair [expr {[dict exists $nodes $key] ? [dict get $nodes $key] : {0.0 0.0}}]
-      lset pair $slot [expr {[lindex $pair $slot] + $value}]
-      dict set nodes $key $pair
+      set parts [expr {[dict exists $nodes $key] ? [dict get $nodes $key] : {0.0 0.0 0.0}}]
+      lset parts $slot [expr {[lindex $parts $slot] + $value}]
+      dict set nodes $key $parts
       dict set split $own $nodes
     }
   }
@@ -487,36 +501,48 @@ proc nearest_node {key known own} {
   return [lindex $nearest 0]
 }
 
-# The coupled fraction of each node of the flow's extraction. A pin node that
-# the kit's extraction lacks takes the net's own fraction.
+# The fractions of each node's capacitance coupled to slower and to faster
+# neighbours, for each node of the flow's extraction. A pin node that the
+# kit's extraction lacks takes the net's own fractions.
 proc node_fractions {own nodes flow_keys} {
-  set ground 0.0
-  set coupled 0.0
-  foreach {key pair} $nodes {
-    set ground [expr {$ground + [lindex $pair 0]}]
-    set coupled [expr {$coupled + [lindex $pair 1]}]
+  set sums {0.0 0.0 0.0}
+  foreach {key parts} $nodes {
+    foreach index {0 1 2} {
+      lset sums $index [expr {[lindex $sums $index] + [lindex $parts $index]}]
+    }
   }
-  set whole [expr {$ground + $coupled > 0.0 ? $coupled / ($ground + $coupled) : 0.0}]
+  set whole [fractions_of $sums]
   set fractions {}
   foreach key $flow_keys {
     set source $key
     if {![dict exists $nodes $source]} {
       set source [nearest_node $key [dict keys $nodes] $own]
     }
-    if {$source eq ""} {
-      dict set fractions $key $whole
-      continue
-    }
-    lassign [dict get $nodes $source] node_ground node_coupled
-    dict set fractions $key [expr {$node_ground + $node_coupled > 0.0 ? $node_coupled / ($node_ground + $node_coupled) : $whole}]
+    dict set fractions $key [expr {$source eq "" ? $whole : [fractions_of [dict get $nodes $source]]}]
   }
   return $fractions
 }
 
+proc fractions_of {parts} {
+  lassign $parts ground slower faster
+  set total [expr {$ground + $slower + $faster}]
+  if {$total <= 0.0} {
+    return {0.0 0.0}
+  }
+  return [list [expr {$slower / $total}] [expr {$faster / $total}]]
+}
+
 # The flow's extraction of each clock net with every node's capacitance
-# scaled by 1 + (factor - 1) times its coupled fraction. Coupling that the
-# flow's rules keep goes to ground at the net's own node.
-proc factor_copy {flow_text split factor} {
+# scaled by the switch factors of its coupling. A neighbour switching against
+# the net counts its coupling twice and with it none, while a faster one can
+# count three times and minus once. The early copy keeps at least no
+# capacitance at a node. Coupling that the flow's rules keep goes to ground
+# at the net's own node.
+set switch_factors {early {0.0 -1.0} once {1.0 1.0} late {2.0 3.0}}
+
+proc factor_copy {flow_text split state} {
+  global switch_factors
+  lassign [dict get $switch_factors $state] slower_factor faster_factor
   if {![regexp {\*C_UNIT\s+([0-9.eE+-]+)} $flow_text]} {
     error "no C_UNIT"
   }
@@ -544,7 +570,8 @@ proc factor_copy {flow_text split factor} {
         set sum 0.0
         foreach entry $cap_lines {
           lassign $entry index key node value
-          set scaled [expr {$value * (1.0 + ($factor - 1.0) * [dict get $fractions $key])}]
+          lassign [dict get $fractions $key] slower faster
+          set scaled [expr {$value * max(0.0, 1.0 + ($slower_factor - 1.0) * $slower + ($faster_factor - 1.0) * $faster)}]
           set sum [expr {$sum + $scaled}]
           lappend out "$index $node $scaled"
         }
@@ -638,24 +665,6 @@ proc farthest {start edges} {
   return [tcl::mathfunc::max 0.0 {*}[dict values $distance]]
 }
 
-check copies {
-  foreach file [glob -nocomplain $out_dir/clock_nets_*.factor*.spef $out_dir/derates.* $out_dir/session.* $out_dir/*doubled*.spef] {
-    file delete $file
-  }
-  set resistance {}
-  foreach kit_file $clock_spefs flow_file $flow_spefs {
-    set flow_text [contents $flow_file]
-    set split [node_split [contents $kit_file]]
-    set resistance [dict merge $resistance [spef_resistance $flow_text]]
-    foreach factor {0 1 2} {
-      set text [factor_copy $flow_text $split $factor]
-      foreach {corner scale} $corner_scale {
-        write_file [file rootname $kit_file].factor$factor.$corner.spef [corner_copy $text $scale]
-      }
-    }
-  }
-}
-
 # SPEF
 # Rules that drop coupling would pass every net, so some coupling must show.
 check spef {
@@ -690,6 +699,50 @@ check spef {
   write_file $out_dir/aggressors.txt [join [dict keys $aggressors] \n]\n
   result spef 1 [format "%d clock nets in %d files, %.1f fF of coupling in all on the kit's rules, %d neighbour nets" \
     [dict size $extracted] [llength $clock_spefs] $coupled [dict size $aggressors]]
+}
+
+# NEIGHBOURS FASTER THAN THE NET
+# A neighbour whose fastest transition is shorter than the net's slowest one
+# at the slow corner counts as faster.
+check "faster neighbours" {
+  lassign [net_slews $clock_nets max] victim_slews
+  lassign [net_slews [dict keys $aggressors] min] neighbour_slews unknown
+  set faster {}
+  set count 0
+  foreach name $clock_nets {
+    set own [dict get $victim_slews $name]
+    if {$own eq ""} {
+      error "no transition at the driver of $name"
+    }
+    foreach other [dict keys [dict get $extracted $name coupling]] {
+      set slew [dict get $neighbour_slews $other]
+      if {$slew ne "" && $slew < $own} {
+        dict set faster $name $other 1
+        incr count
+      }
+    }
+  }
+  note "$count of the clock nets' neighbour pairs are faster than the clock net, $unknown neighbours unknown to the timer taken as faster"
+}
+
+check copies {
+  foreach file [glob -nocomplain $out_dir/clock_nets_*.early.*.spef $out_dir/clock_nets_*.once.*.spef \
+      $out_dir/clock_nets_*.late.*.spef $out_dir/clock_nets_*.factor*.spef $out_dir/derates.* $out_dir/session.* \
+      $out_dir/*doubled*.spef] {
+    file delete $file
+  }
+  set resistance {}
+  foreach kit_file $clock_spefs flow_file $flow_spefs {
+    set flow_text [contents $flow_file]
+    set split [node_split [contents $kit_file] $faster]
+    set resistance [dict merge $resistance [spef_resistance $flow_text]]
+    foreach state {early once late} {
+      set text [factor_copy $flow_text $split $state]
+      foreach {corner scale} $corner_scale {
+        write_file [file rootname $kit_file].$state.$corner.spef [corner_copy $text $scale]
+      }
+    }
+  }
 }
 
 # TIMING SESSIONS
@@ -789,9 +842,11 @@ set out [open $report w]
 # together with its fastest transition at the fast corner, into the victim
 # held by its driver through the net's whole wire resistance:
 # V = VDD * sum(R * Cc / t * (1 - exp(-t / (R * C)))), at most the
-# charge-sharing bound VDD * sum(Cc) / C. R is the driver's slowest
-# transition over 2.2 times the net's load, plus the wire resistance out to
-# the net's farthest node. A neighbour that never switches adds nothing.
+# charge-sharing bound VDD * sum(Cc) / C. The cells' Liberty measures a
+# transition from 20% to 80%, so R is the driver's slowest transition over
+# ln 4 times the net's load, plus the wire resistance out to the net's
+# farthest node. For t the neighbour's transition stands in for its whole
+# ramp, which is longer. A neighbour that never switches adds nothing.
 set slow_scale [dict get $corner_scale slow]
 set fast_scale [dict get $corner_scale fast]
 set fast_session [dict get $timing func fast]
@@ -816,7 +871,7 @@ check noise {
     if {$slew eq ""} {
       error "no transition at the driver of $name"
     }
-    set holding [expr {1e3 * $slew / (2.2 * $total_fast) + [dict get $resistance $name] * 1e-3}]
+    set holding [expr {1e3 * $slew / (log(4.0) * $total_fast) + [dict get $resistance $name] * 1e-3}]
     set bound 0.0
     set sharing 0.0
     set worst {}

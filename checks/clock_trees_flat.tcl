@@ -62,9 +62,13 @@ if {[info exists ::env(FLAT_MODE)]} {
     }
     result derates 1 "$applied arc derates of both levels"
   }
+  # As at each level, setup takes no reconvergence credit, since its launch
+  # and capture are different edges.
   foreach {check delay} {setup max hold min} {
     check $check {
+      sta::set_crpr_enabled [expr {$check eq "hold"}]
       set worst [sta::worst_slack -$delay]
+      sta::set_crpr_enabled 1
       if {$worst > 1e20} {
         error "no $check paths"
       }

@@ -551,7 +551,7 @@ the partitions' ``clk`` pins.
      - at most 35% of VDD
      - fast, 1.32 V
    * - setup and hold slack in func, shift and mbist, each tree arc timed
-       early with its coupling counted none and late with it counted twice
+       early and late with its neighbours switching with and against it
      - at least 0 ns
      - slow and fast
 
@@ -573,31 +573,44 @@ the partitions' ``clk`` pins.
   and never taken above the charge-sharing bound VDD * sum(Cc) / C. Here Cc
   is a neighbour's coupling, t its driver's fastest transition at the fast
   corner, C the net's capacitance with its pins, and R the driver's slowest
-  transition over 2.2 C plus the wire resistance out to the net's farthest
-  node. A neighbour that never switches (a tie net) adds nothing.
+  transition over ln(4) C (the cells' Liberty measures transitions from 20%
+  to 80%) plus the wire resistance out to the net's farthest node. The
+  transition stands in for the neighbour's whole ramp, which is longer, so
+  the bound errs high. A neighbour that never switches (a tie net) adds
+  nothing.
 - The limit of 35% of VDD lies below the unity-gain points of the clock
   loads' input stages, at least 42% of VDD at the three sign-off corners and
   38.5% at the skewed ones (runs: Clock input margin), so a glitch under it
   is not amplified by any of them. It is a limit on the peak, whatever the
-  glitch's width. The SRAM's clock input has no model below its pins and is
-  held to the same limit.
-- Counting a neighbour's coupling none or twice bounds the effect of its
-  switching with or against the net. Each tree arc (a buffer or gate from
-  its clock input to its output, and a net from its driver to a load) is
-  timed three times on those copies of the extraction, and takes its own
-  late and early derate from the ratio of its delays, on top of the
-  constraints' own 5%. Setup then sees the launch clock late and the capture
-  clock early, hold the reverse, and the timer's reconvergence pessimism
-  removal takes the shared part of the two clock paths out again. No timing
-  windows are used, so every neighbour is taken as switching at the worst
-  moment.
+  glitch's width. The SRAM's clock pins are held to the same limit.
+- A neighbour no faster than the net, switching with or against it, counts
+  its coupling between none and twice. A faster one can go beyond, so it
+  counts between minus once and three times. A neighbour is faster when its
+  fastest transition at the slow corner is shorter than the net's slowest.
+  The early copy of the extraction takes the low factors, the late copy the
+  high ones, and no node goes below zero. Each tree arc (a buffer or gate
+  from its clock input to its output, and a net from its driver to a load)
+  is timed on the early, once and late copies and takes its own early and
+  late derate from the ratio of its delays, on top of the constraints' own
+  5%. Setup then sees the launch clock late and the capture clock early,
+  and hold the reverse. No timing windows are used, so every neighbour is
+  taken as switching at the worst moment.
+- Launch and capture of a setup check are different edges, and the
+  neighbours' activity at one says nothing of the other, so setup is timed
+  with no reconvergence pessimism removal at all, which also gives up the
+  credit of the 5% on the shared path. Hold compares one edge, and its
+  shared path is removed.
 - The slack limit keeps only the constraints' uncertainty and derates as
   margin. It also bounds the skew that crosstalk can add between any two
   registers on a path, so the arrival changes at the registers are reported
   and not limited. The port budgets count from a reference register's clock
   pin, whose arrival takes the same derates, so a port path moves with that
   register and the shift of the port registers against the chip's tree is
-  not seen. It is not yet budgeted at the ports.
+  not seen. The integration notes state the shift as an allowance.
+- The derates carry each arc's delay, not the slew that the changed load
+  gives at a register's clock pin. That moves clock-to-output and the
+  library's setup and hold times by about 3 ps a side on a leaf at the slow
+  corner, which is left to the constraints' uncertainty.
 - Each level is timed alone, the partition with its own constraints and the
   top with the partition's timing views, and then flat with the top's
   constraints and both levels' early and late arcs, the partition's on each
