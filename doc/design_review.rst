@@ -733,3 +733,74 @@ Found sound on recomputation: the split of the 25 ps, the entry's 10 ps, the
 SRAM read path with the change, the port and insertion budgets, the
 charge-sharing bound as an upper bound, the corners, the SRAM branch's setup
 with the change, and the spare join distance of 20 um.
+
+Restated clock-tree limits
+--------------------------
+
+The restated limits and their script were reviewed from the requirements,
+the specification and the script alone, with the figures of their first run
+on release 1.3 (runs: Clock entry, X-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-53
+     - Factors 0 and 2 bound a neighbour only when it switches no faster
+       than the net. A fifth of the partition's clock-net coupling goes to
+       faster neighbours, such as sibling branches, which can push the
+       factor to -1 or 3; the top's 22 ps of early and late hold slack
+       could hide that.
+     - high
+     - A neighbour faster than the net counts between minus once and three
+       times its coupling.
+     - the clock-tree script (X-4)
+   * - DR-54
+     - Reconvergence removal took 0.140 ns of crosstalk off the partition's
+       worst setup path, although launch and capture are different edges
+       whose neighbours switch independently.
+     - high
+     - Setup is timed with no reconvergence credit; hold keeps it.
+     - the clock-tree script and its flat timing (X-4)
+   * - DR-55
+     - Derates move arc delays but not the slew at a register's clock pin,
+       which changes clock-to-output and the library's hold time by about
+       3 ps a side on a hold path.
+     - low
+     - Stated in the specification and left to the constraints'
+       uncertainty.
+     - not covered
+   * - DR-56
+     - The specification said the SRAM's clock input has no model below its
+       pins, but the kit's netlist of the macro shows it entering a mux in
+       the control block, which starts a self-timed access.
+     - medium
+     - The statement is gone, and the mux input's unity-gain point is
+       measured with the cells'.
+     - the margin run (runs: Clock input margin)
+   * - DR-57
+     - The Liberty measures transitions from 20% to 80%, so the holding
+       resistance was 1.59 times too low when taken as the transition over
+       2.2 times the load.
+     - low
+     - The transition over ln 4 times the load. The neighbour's transition
+       still stands in for its longer ramp, which errs high.
+     - the clock-tree script (X-4)
+   * - DR-58
+     - The slack limit leaves the shift of the top's port registers against
+       the chip's tree (up to about +0.37 ns at the slow corner) with no
+       allowance at the ports.
+     - low
+     - The integration notes state the shift as an allowance.
+     - integration notes, Clocks
+
+Found sound: the neighbours taken as never switching (every one is a tie
+net), the glitch bound's other inputs and units, the extraction basis and
+the once-counted copies (equal to the flow's extraction at every mode and
+corner), the derates replacing the common ones, the coverage of modes,
+corners and neighbours, and that missing inputs fail the check.

@@ -579,10 +579,10 @@ the partitions' ``clk`` pins.
   the bound errs high. A neighbour that never switches (a tie net) adds
   nothing.
 - The limit of 35% of VDD lies below the unity-gain points of the clock
-  loads' input stages, at least 42% of VDD at the three sign-off corners and
-  38.5% at the skewed ones (runs: Clock input margin), so a glitch under it
-  is not amplified by any of them. It is a limit on the peak, whatever the
-  glitch's width. The SRAM's clock pins are held to the same limit.
+  loads' input stages, the SRAM's clock mux among them, at least 42% of VDD
+  at the three sign-off corners and 38.5% at the skewed ones (runs: Clock
+  input margin), so a glitch under it is not amplified by any of them. It is
+  a limit on the peak, whatever the glitch's width.
 - A neighbour no faster than the net, switching with or against it, counts
   its coupling between none and twice. A faster one can go beyond, so it
   counts between minus once and three times. A neighbour is faster when its

@@ -257,17 +257,21 @@ X-4: restated clock-tree limits on release 1.3
 
 The clock-tree limits were restated after the review of X-3 (Specification,
 Clock trees; design review, DR-42 to DR-52), and the script rewritten to
-them (commit 6ad60ed, self-test 6432aa8, flat timing b598a5f). Each net's
-capacitance is now the flow's extraction, split between ground and
-neighbours as the kit's rules split it, since the kit's rules alone give
-1.1 to 3.9 times the capacitance of a field solution of the kit's stack
-(runs: Wire capacitance against the kit's process stack). Each tree arc is
-timed with the coupling counted once, none and twice, takes early and late
-derates from the ratios, and setup and hold are timed in every mode and
-corner with launch and capture moved apart and the common path removed. The
-glitch bound counts every neighbour, clock nets included, into a net held by
-its driver. We ran it on the layouts of release 1.3 (scratch build r13) at
-six threads.
+them. A second review of the rewrite (DR-53 to DR-58) found that a faster
+neighbour can go beyond the factors 0 and 2, that reconvergence removal must
+not take crosstalk out of setup, and that the holding resistance was read on
+the wrong transition basis; the check was corrected (commit 59c463d, flat
+timing b598a5f, self-test 6432aa8) and run again. The figures below are that
+run's, on the layouts of release 1.3 (scratch build r13) at six threads.
+
+Each net's capacitance is the flow's extraction, split between ground and
+neighbours as the kit's rules split it, since the kit's rules alone give 1.1
+to 3.9 times the capacitance of a field solution of the kit's stack (runs:
+Wire capacitance against the kit's process stack). Each tree arc is timed on
+early, once and late copies and takes early and late derates from the
+ratios. Setup is timed without reconvergence credit, hold with it, in every
+mode and corner, at each level and flat. The glitch bound counts every
+neighbour, clock nets included, into a net held by its driver.
 
 .. list-table::
    :header-rows: 1
@@ -281,52 +285,58 @@ six threads.
      - 891, 3,712, 9,244
      - 1,154, 4,481, 11,302
      - 18,756 arc derates
+   * - neighbour pairs faster than the clock net
+     - 5,184
+     - 4,667
+     -
    * - nets over the 35% glitch limit (worst)
-     - 24 (0.860 V, 65%)
-     - 3 (0.703 V, 53%)
+     - 26 (0.868 V, 66%)
+     - 4 (0.727 V, 55%)
      -
    * - of those, largest neighbour another clock net
-     - 18
-     - 2
+     - 20
+     - 3
      -
    * - coupled share, worst and median
      - 80%, 24%
      - 85%, 23%
      -
    * - setup func slow, early and late (as extracted)
-     - -0.298 (+0.086) ns
-     - -0.306 (+0.083) ns
-     - -0.306 (+0.083) ns
+     - -0.551 (+0.086) ns
+     - -0.628 (+0.083) ns
+     - -0.728 (+0.083) ns
    * - hold func slow, early and late (as extracted)
-     - -0.182 (+0.365) ns
-     - +0.022 (+0.383) ns
-     - -0.182 (+0.365) ns
+     - -0.336 (+0.365) ns
+     - -0.027 (+0.383) ns
+     - -0.336 (+0.365) ns
    * - hold func fast, early and late (as extracted)
-     - -0.107 (+0.105) ns
-     - -0.068 (+0.107) ns
-     - -0.107 (+0.105) ns
+     - -0.169 (+0.105) ns
+     - -0.075 (+0.107) ns
+     - -0.169 (+0.105) ns
    * - register arrival, slow: latest and earliest change
-     - +416, -422 ps
-     - +341, -337 ps
+     - +570, -463 ps
+     - +371, -357 ps
      -
    * - time on six threads
-     - 66 s
-     - 86 s
-     - 84 s
+     - 70 s
+     - 94 s
+     - 82 s
 
 Shift and mbist give the same hold figures, and mbist the same setup; shift
 setup keeps +5.866 ns in the partition and +0.678 ns at the top. Setup at
-the fast corner passes everywhere.
+the fast corner passes everywhere. The flat setup is worse than either
+level's, since a path from the top into a partition sees both levels' trees.
 
 ::
 
-   FAIL noise clknet_2_1_0__00401_: bound 0.860 V, 65% of 1.32 V, 120.1 of 154.6 fF coupled (78%), held through 922 ohm, 2 loads; largest: clknet_2_0_0__00418_ 28%, clknet_2_0_0__00408_ 28%, net11555 2%, ..., limit 35%
-   FAIL setup func slow: WNS -0.298 ns with clock nets early and late, 0.086 ns with the coupling counted once, 0.086 ns as extracted
-   FAIL hold func fast: WNS -0.107 ns with clock nets early and late, 0.105 ns with the coupling counted once, 0.105 ns as extracted
-   clock_trees: 7 passed, 32 failed
-   FAIL noise clknet_1_0_0_clk_sram: bound 0.703 V, 53% of 1.32 V, 108.4 of 132.6 fF coupled (82%), held through 846 ohm, 1 loads; largest: clknet_0_clk 33%, clk_sram 3%, net7176 1%, ..., limit 35%
-   FAIL setup func slow: WNS -0.306 ns with clock nets early and late, 0.083 ns with the coupling counted once, 0.083 ns as extracted
-   clock_trees: 10 passed, 8 failed
+   FAIL noise clknet_2_1_0__00401_: bound 0.868 V, 66% of 1.32 V, ...; largest: clknet_2_0_0__00418_ ..., clknet_2_0_0__00408_ ..., limit 35%
+   FAIL setup func slow: WNS -0.551 ns with clock nets early and late, 0.086 ns with the coupling counted once, 0.086 ns as extracted
+   FAIL hold func fast: WNS -0.169 ns with clock nets early and late, 0.105 ns with the coupling counted once, 0.105 ns as extracted
+   clock_trees: 7 passed, 34 failed
+   FAIL noise clknet_1_0_0_clk_sram: bound 0.727 V, 55% of 1.32 V, 108.4 of 132.6 fF coupled (82%), held through 957 ohm, 1 loads; largest: clknet_0_clk 34%, ...
+   FAIL setup func slow: WNS -0.628 ns with clock nets early and late, 0.083 ns with the coupling counted once, 0.083 ns as extracted
+   clock_trees: 7 passed, 12 failed
+   FAIL func slow setup: WNS -0.728 ns with clock nets early and late, 0.083 ns as extracted
    clock_trees_flat: 34 passed, 8 failed
 
 Most nets over the glitch limit sit beside another clock net: in the
@@ -336,16 +346,17 @@ at the top the SRAM branch runs beside ``clknet_0_clk``. A gated trunk that
 is held low beside an active one is exactly the case the review named
 (DR-44). The partition's worst setup path runs from
 ``u_taps.u_sram1.capture[28]`` to ``u_fir.part_im[3][15]``. Its clock paths
-part after ``clkbuf_2_0__f_clk``, and the six stages of the launch side take
-about 0.2 ns more late, while the seven of the capture side, through the
-gate ``u_fir.g_cg[2]``, take about 0.2 ns less early. Reconvergence
-pessimism removal gives back 0.191 ns on the shared part. Slack of this size
-needs most of the coupling off the divergent tree nets, which only shielded
-or widely spaced clock tracks give.
+part after ``clkbuf_2_0__f_clk``, after which six stages on the launch side
+and seven on the capture side, through the gate ``u_fir.g_cg[2]``, each
+carry long wires at minimum spacing. With factors 0 and 2 alone and
+reconvergence credit, the path read -0.298 ns (the first run of the
+rewrite); the faster neighbours and the credit given up bring it to the
+figure above. Slack of this size needs most of the coupling off the tree
+nets, which only shielded or widely spaced clock tracks give.
 
-The rehearsals' ECO layouts (E-2 in scratch build eco, E-5 in r13) give the
-same figures as the release's, so a metal-only change adds no tree net over
-the limits (DR-51).
+The rehearsals' ECO layouts (E-2 in scratch build eco, E-5 in r13), measured
+with the first run of the rewrite, gave the same figures as the release's
+then, so a metal-only change adds no tree net over the limits (DR-51).
 
 ``make clock-trees-selftest`` now draws ``rst_n`` beside the SRAM branch's
 root net ``clk_sram``, since the same damage on the short port net ``clk``
@@ -353,9 +364,9 @@ gave a bound of only 22% of VDD:
 
 ::
 
-   OK   good: no 'FAIL noise clk_sram:' line, clock_trees: 7 passed, 32 failed
-   OK   neighbour: FAIL noise clk_sram: bound 0.683 V, 52% of 1.32 V, 88.6 of 133.4 fF coupled (66%), held through 472 ohm, 1 loads; largest: rst_n 52%, clknet_leaf_4__00422_ 0%, _23941_ 0%, ..., limit 35%
-   OK   missing: FAIL inputs: missing /var/cache/xpic/s16/selftest/missing.def
+   OK   good: no 'FAIL noise clk_sram:' line, clock_trees: 7 passed, 34 failed
+   OK   neighbour: FAIL noise clk_sram: bound 0.698 V, 53% of 1.32 V, 88.6 of 133.4 fF coupled (66%), held through 577 ohm, 1 loads; largest: rst_n 53%, clknet_leaf_4__00422_ 0%, _23941_ 0%, ..., limit 35%
+   OK   missing: FAIL inputs: missing /var/cache/xpic/s16/selftest3/missing.def
    clock_trees_selftest: 3 passed, 0 failed
 
 Left out or estimated:
@@ -363,13 +374,14 @@ Left out or estimated:
 - No timing windows, so every neighbour switches at the worst moment for
   every edge. This bounds the effect and overstates it.
 - The derates carry each arc's delay change only. The change of slew at a
-  register's clock pin, which moves its clock-to-output and setup time a
-  little, is not carried.
+  register's clock pin (about 3 ps a side on a leaf) is not carried.
 - The kit's split overstates the coupled share by 6 to 35 points against the
   field solution, which errs towards more coupling.
-- The holding resistance is the driver's slowest transition over 2.2 times
-  the load, which counts the input slew's part as resistance, plus the wire
-  out to the farthest node. Both err high.
+- Setup gives up the reconvergence credit of the constraints' own 5% on the
+  shared clock path (0.051 ns on the partition's worst path).
+- The holding resistance counts the input slew's part of the driver's
+  transition as resistance, and the whole wire out to the farthest node.
+  Both err high.
 - The port budgets count from a reference register whose arrival moves with
-  the derates, so port paths move with it and the port shift is not seen
-  (DR-52, open).
+  the derates, so port paths move with it and the port shift is not seen;
+  the integration notes state it as an allowance.
