@@ -323,6 +323,18 @@ clock-trees: $(BUILD)/xpic_top/6_final.odb
 	grep -E "^(PASS|FAIL|FIGURE|NOTE|clock_trees_flat:)" $(BUILD)/clock_trees/flat/clock_trees_flat.log; \
 	exit $$status
 
+# Wire capacitance of the kit's stack by field solution against both rules
+# files, and the clock inputs' unity-gain points against the tree glitch
+# limit (Specification, Clock trees), each after its self-test.
+.PHONY: rc-calibration clock-input-margin
+rc-calibration:
+	SCRATCH=$(BUILD)/rc_calibration/selftest checks/rc_calibration_selftest.sh
+	python3 checks/rc_calibration.py
+
+clock-input-margin:
+	python3 checks/clock_input_margin.py --selftest --work $(BUILD)/clock_input_margin/selftest
+	python3 checks/clock_input_margin.py --work $(BUILD)/clock_input_margin --at-least 0.35
+
 # The tree check on a damaged partition layout and without its inputs.
 clock-trees-selftest: $(BUILD)/xpic_beam/6_final.odb
 	BUILD=$(BUILD) THREADS=$(THREADS) checks/clock_trees_selftest.sh
@@ -357,7 +369,8 @@ partition_chains = $$(sed -n 's/^SCAN [0-9]* chains of //p' $(BUILD)/xpic_beam/3
 
 ci_steps := ci-lock $(LEVELS:%=ci-function-%) ci-fourstate ci-selftest \
 	$(LEVELS:%=ci-flow-%) $(LEVELS:%=ci-early-%) $(LEVELS:%=ci-floorplan-%) \
-	$(LEVELS:%=ci-spares-%) ci-spare-selftest $(LEVELS:%=ci-equiv-%) ci-clock-entry ci-clock-trees
+	$(LEVELS:%=ci-spares-%) ci-spare-selftest $(LEVELS:%=ci-equiv-%) ci-clock-entry ci-clock-trees \
+	ci-rc-calibration ci-clock-input-margin
 
 .PHONY: ci ci-lock ci-fourstate ci-selftest ci-spare-selftest
 
@@ -407,6 +420,12 @@ ci-spare-selftest:
 
 ci-clock-entry:
 	$(MAKE) --no-print-directory clock-entry
+
+ci-rc-calibration:
+	$(MAKE) --no-print-directory rc-calibration
+
+ci-clock-input-margin:
+	$(MAKE) --no-print-directory clock-input-margin
 
 # The tree check may fail only while signoff/pending lists it, and a listed
 # row whose check passes must go.

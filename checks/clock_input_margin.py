@@ -452,6 +452,8 @@ def main():
                         help="add the sf and fs model sections at the fast and slow supply and temperature")
     parser.add_argument("--selftest", action="store_true",
                         help="run the damaged cases below and expect each to fail")
+    parser.add_argument("--at-least", type=float,
+                        help="fail where a margin, as a fraction of VDD, is below this noise limit")
     parser.add_argument("--damage", choices=list(DAMAGES),
                         help="; ".join(f"{key}: {value}" for key, value in DAMAGES.items()))
     arguments = parser.parse_args()
@@ -502,6 +504,13 @@ def main():
         return 1
 
     report(rows, corners)
+    if arguments.at_least is not None:
+        measured = [row for row in rows if row[4] is not None]
+        worst = min(min(row[4] / row[1], 1 - row[5] / row[1]) for row in measured)
+        if worst < arguments.at_least:
+            print(f"FAIL margin {worst:.3f} of VDD below the noise limit {arguments.at_least:.3f}")
+            return 1
+        print(f"PASS margin {worst:.3f} of VDD at least the noise limit {arguments.at_least:.3f}")
     return 0
 
 
