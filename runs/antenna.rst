@@ -49,3 +49,17 @@ tags with the rules; the script now counts the report's rules alone, and
 reading both reports back with ``--read`` gives 31 rules and the same
 verdicts. The same reading fails a truncated report, a report of another
 cell and a missing GDS.
+
+A-3: release 1.3
+----------------
+
+The hand-off GDS of release 1.3 (commit 1b055bd, run H-6, ``xpic_top.gds``,
+MD5 6fa09e804320c69ec4f6ddb4b1065acf as the manifest lists it), with the
+script unchanged since A-2, on one core:
+
+::
+
+   PASS deck: .../antenna_strict.drc, derived from .../rule_decks/antenna.drc by 4 edits
+   NOTE 31 rules, 19.5 minutes, report .../antenna_strict.lyrdb
+   FIGURE antenna_strict_violations 0
+   PASS antenna strict: no violation in xpic_top (31 rules)
