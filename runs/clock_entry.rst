@@ -385,3 +385,47 @@ Left out or estimated:
 - The port budgets count from a reference register whose arrival moves with
   the derates, so port paths move with it and the port shift is not seen;
   the integration notes state it as an allowance.
+
+X-5: a wide rule on the partition's trunks
+------------------------------------------
+
+A trial in scratch build ndr/A, rebuilt from release 1.3's placement at six
+threads: after the trees are built, the 260 clock nets above the leaves
+(their loads all buffers, inverters or clock gates, with the SRAM branch)
+take a rule of double width and triple spacing on Metal2 to Metal5
+(``create_ndr``, ``assign_ndr``). It did not route, and the flow is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - trial
+   * - after the tree: setup slow, hold fast
+     - +0.445, +0.100 ns
+     - +0.416, +0.101 ns
+   * - global route: overflow edges, setup, hold
+     - 17, -0.355, -0.032 ns
+     - 44, -0.116, -0.570 ns
+   * - nets whose rule global routing dropped
+     - none
+     - 16
+   * - detailed route
+     - 0 violations, 49 s
+     - 74 violations after 25 rounds, 1,611 s
+   * - repair on extracted wires
+     - done
+     - 10, 9, 7, 5, 3 violations at 5 to 11 minutes a round, stopped at
+       70 minutes
+
+At the first pass Metal5 held 1,599 of the 9,829 violations as shorts and
+727 as spacing. Each trunk on the rule takes about three tracks, and Metal5,
+which already gives up 15% of its capacity to the straps over the SRAMs,
+has no room for them. The 16 nets that lost the rule include the worst
+parallel trunk pairs of X-4 (``clknet_2_0_0__00401_``,
+``clknet_2_1_0__00401_``, ``clknet_2_0_0__00414_``), so the trunk-to-trunk
+coupling would have stayed where it is worst. The hold reading at global
+route was not traced. Spacing leaves the coupling to wires that cross above
+and below as it is.
