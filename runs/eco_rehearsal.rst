@@ -38,6 +38,9 @@ clusters in the partition, 23 in the top, 24 cells each).
    * - W-12
      - xpic_top
      - whole sign-off of the rehearsal (``signoff/xpic_top_eco.toml``)
+   * - W-13
+     - xpic_top
+     - whole sign-off of E-5, on release 1.3's top
 
 The changes
 -----------
@@ -386,6 +389,34 @@ change, so E-2 stands on release 1.3.
 The stage took 43 s with the patched RTL's synthesis. Routing, DRC, LVS and
 the function group were not run again on this layout; E-3 ran them on the
 layout before SP-6.
+
+W-13: the top's whole run on release 1.3
+----------------------------------------
+
+The whole sign-off of E-5's layout (scratch build r13, the top's final
+database of release 1.3 with the change applied, the patched RTL), with
+``--record`` and ``-j 6``. A first run at ``-j 5`` failed ``lvs`` and
+``levels`` alone, because the build's ``build/signoff/xpic_beam`` still held
+an older run of the partition on an earlier GDS, so nothing showed the
+partition's GDS of release 1.3 as clean. With the partition's release run
+(V-4, on that GDS) copied there, as for W-12, it passed:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 138 s
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  lvs          11 of 11 items passed, 433 s
+   PASS  drc          3 of 3 items passed, 618 s
+   PASS  slack        69 of 69 items passed, 651 s
+   PASS  rtl          7 of 7 items passed, 968 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS xpic_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   frozen: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 12
+   setup +0.084 ns, hold +0.107 ns (fast), 598.4 mW
+
+It took 1,264 s. Both rehearsals now have a whole run on release 1.3's own
+layouts (W-11 and W-13), and W-12 stands for the procedure on the earlier
+top. The recorded figures are in runs/signoff.csv (``xpic_top_eco``).
 
 Damaged change lists (E-4)
 --------------------------
