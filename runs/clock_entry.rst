@@ -429,3 +429,53 @@ parallel trunk pairs of X-4 (``clknet_2_0_0__00401_``,
 coupling would have stayed where it is worst. The hold reading at global
 route was not traced. Spacing leaves the coupling to wires that cross above
 and below as it is.
+
+X-6: double spacing on the long tree nets
+-----------------------------------------
+
+A lighter trial in scratch build ndr/B, from the same placement at six
+threads: minimum width and double spacing (0.42 um) on Metal2 to Metal5, set
+at the tree stage on every clock net whose pins span more than 350 um in
+half perimeter. That picks 93 nets, among them the 26 over the glitch limit
+in X-4 and the 40 others above the leaves routed longer than 500 um. It
+routed clean and was measured with the check of X-4, but it misses the
+limits by more than the release does, and the flow is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - trial
+   * - global route: overflow edges, setup, hold
+     - 17, -0.355, -0.032 ns
+     - 18, -0.475, -1.303 ns
+   * - detailed route, route stage in all
+     - 0 violations, 49 s; 67 s
+     - 5 violations, 726 s; 0 violations, 905 s
+   * - final setup slow, hold fast
+     - +0.086, +0.105 ns
+     - +0.054, +0.104 ns
+   * - nets over the glitch limit (worst)
+     - 26 (66%)
+     - 18 (57%)
+   * - setup func slow, early and late
+     - -0.551 ns
+     - -0.691 ns
+   * - hold slow and fast, early and late
+     - -0.336, -0.169 ns
+     - -0.406, -0.357 ns
+   * - register arrival, slow: latest and earliest change
+     - +570, -463 ps
+     - +795, -717 ps
+
+The global router sent six trunks of the gated branches (``__00401_``,
+``__00408_``, ``__00411_``, ``__00414_``, ``__00416_``) on detours, from
+0.6 to 0.9 mm in the release to 2.0 to 4.3 mm, which took each to about
+500 fF and its holding resistance to about 3 kohm. Those six are now the
+worst nets, and they widen the early and late spread. Of the 26 nets, 10
+now pass and 16 still fail, with two new ones; those not detoured sit at 36%
+to 47%, most of their coupling now to signal wires one track further out.
+Keeping the trunks on tracks of their own, which the floorplan reserves and
+shields, is what is left, and it is not tried here.
