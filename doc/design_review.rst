@@ -419,8 +419,9 @@ specification and the change alone, before its first layout run.
        levels is held to limits of its own (Specification, Clock trees).
      - the clock-entry script on the whole port nets (X-2), and the
        clock-tree script (``make clock-trees``) on every clock net of both
-       levels (X-3), whose limits release 1.2 does not meet: open, the fix
-       lies in the floorplan and placement
+       levels and flat (X-3; restated limits X-4), which releases 1.2 and
+       1.3 do not meet: open after the tries of X-3, X-5 and X-6, the fix
+       being shielded clock tracks reserved by the floorplan
    * - DR-21
      - The shields add capacitance to the clock's common path, which the
        insertion-delay budget and the timing views must carry.
