@@ -719,13 +719,76 @@ named by their folder under the cache, committed states by their commit.
      -
      - 0
      - SIGNOFF PASS at both levels (top faults 15 of 15)
+   * - X-4
+     - both, flat
+     - 59c463d on release 1.3's layouts, scratch r13
+     - clock-tree script, restated limits
+     - -0.551 / -0.628 / -0.728 early and late (beam / top / flat)
+     - -0.169 / -0.075 / -0.169 early and late
+     -
+     -
+     - 26 and 4 tree nets over the 35% glitch limit: limits not met
+   * - X-5
+     - xpic_beam
+     - 1b055bd placement, scratch ndr/A
+     - detailed route, stopped
+     - -0.116 at global route
+     - -0.570 at global route
+     - 44 edges
+     - 74 after detailed route
+     - double width and triple spacing on 260 trunk nets: does not route
+   * - X-6
+     - xpic_beam
+     - 1b055bd placement, scratch ndr/B
+     - final, clock-tree script
+     - +0.054 (release +0.086); -0.691 early and late
+     - +0.104; -0.357 early and late
+     - 18 edges
+     - 0
+     - double spacing on 93 long tree nets: 18 nets over the glitch limit, not kept
+   * - K-1
+     - kit
+     - 8a25db1
+     - wire capacitance by field solution
+     -
+     -
+     -
+     -
+     - flow's rules within 11% in total; kit's rules 1.1 to 3.9 times
+   * - U-1 to U-3
+     - kit
+     - main at 6ad60ed and bd1fc26
+     - clock inputs' DC noise margin
+     -
+     -
+     -
+     -
+     - unity-gain margins at least 0.422 of VDD (0.385 skewed)
+   * - A-3
+     - xpic_top
+     - 1b055bd hand-off GDS
+     - strict antenna deck
+     -
+     -
+     -
+     - 0
+     - no violation in 31 rules
+   * - W-13
+     - xpic_top
+     - E-5's views, scratch r13
+     - whole sign-off of the rehearsal
+     - +0.084 / 0
+     - +0.107
+     -
+     - 0
+     - SIGNOFF PASS, 31 passed; 0 cells changed, 12 nets rerouted
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
 F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4, I-6, I-7), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3, M-4, H-4, V-2, M-5, H-5, V-3, M-6, H-6, V-4),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
 (E-1), signoff_top.rst (W-3, W-6, W-8, W-9, W-10), outline.rst (O-1 to O-7,
-T-O1 to T-O10), clock_entry.rst (X-1 to X-3), decap.rst (I-5), antenna.rst (A-1, A-2), spares.rst (SP-1 to SP-6), eco_rehearsal.rst (E-2 to E-5,
-W-11, W-12). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
+T-O1 to T-O10), clock_entry.rst (X-1 to X-6), decap.rst (I-5), antenna.rst (A-1 to A-3), spares.rst (SP-1 to SP-6), eco_rehearsal.rst (E-2 to E-5,
+W-11 to W-13), rc_calibration.rst (K-1, K-2), clock_input_margin.rst (U-1 to U-3). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
 arm xpic_top_routed_arm.png, its clock entry xpic_top_clock_entry.png, and
 the routed partition xpic_beam_routed.png, all of release 1.3 (M-6), and
 spare_map.py draws the spare maps xpic_beam_spares.png and xpic_top_spares.png.
