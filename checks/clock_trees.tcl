@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] coupling_session.tcl]
+source [file join [file dirname [info script]] setup_credit.tcl]
 
 # LIMITS
 set noise_limit 0.35          ;# glitch bound over VDD, fast corner
@@ -40,12 +41,27 @@ set rules [setting RCX_RULES [setting PDK_ROOT ""]/ihp-sg13g2/libs.tech/librelan
 set out_dir [file normalize [setting CLOCK_TREES_OUT $build/clock_trees/$level]]
 set threads [setting THREADS 4]
 
+# DIAGNOSTIC
+# COUPLING_SCALE multiplies the coupled fractions of some tree nets before
+# the switch factors: COUPLING_SCALE_NETS "above" takes the nets none of whose
+# loads is a register (the levels above the leaves), "all" every tree net.
+# It shows how much of a slack the coupling of those nets takes, as if they
+# were shielded. A run with it measures no layout, and it fails.
+set diagnostic_scale [setting COUPLING_SCALE ""]
+set diagnostic_nets [setting COUPLING_SCALE_NETS above]
+set scaled_nets {}
+
 set required [list $def_file $spef_file(slow) $spef_file(fast) $rules]
 foreach mode $modes {
   lappend required $sdc_file($mode)
 }
 if {$partition} {
   lappend required $partition_lef $partition_lib(slow) $partition_lib(fast)
+}
+if {$diagnostic_scale ne "" && (![string is double -strict $diagnostic_scale] || $diagnostic_scale < 0
+    || $diagnostic_nets ni {above all})} {
+  result inputs 0 "COUPLING_SCALE must be a number from 0 and COUPLING_SCALE_NETS above or all"
+  finish
 }
 set missing {}
 foreach file $required {
@@ -340,17 +356,30 @@ if {[info exists ::env(CLOCK_TREES_SESSION)]} {
   set twice [clock_arrivals]
   read_copies once $corner
   lassign [arc_derates $once $none $twice] derated skipped unreached
+  set spread {}
+  dict for {name times} $once {
+    if {[dict get $times max] ne "" && [dict get $times min] ne ""} {
+      dict set spread $name [expr {[dict get $times max] - [dict get $times min]}]
+    }
+  }
+  # Before the tree arcs' derates, the credit is the timer's own
+  # reconvergence removal, so both must give the same worst setup.
+  lassign [setup_with_credit $spread] credited
+  set removed [sta::worst_slack -max]
+  if {abs($credited - $removed) > 0.001} {
+    error [format "setup with the constraints' credit %.4f ns against %.4f ns with reconvergence removal, before the tree derates" \
+      $credited $removed]
+  }
   write_file $out_dir/derates.$mode.$corner.txt [join [apply_derates $derated] \n]\n
 
   # Launch and capture of a setup check are different edges, and the
   # neighbours' activity at one says nothing of the other, so the crosstalk
-  # on the shared part of the clock paths is not removed for setup. Setup is
-  # timed with no reconvergence credit at all, which also gives up the
-  # credit of the constraints' own 5%. Hold compares one edge and keeps it.
-  sta::set_crpr_enabled 0
-  set setup_crossed [sta::worst_slack -max]
-  sta::set_crpr_enabled 1
+  # on the shared part of the clock paths is not removed for setup, while the
+  # constraints' own 5% there is (Setup with the constraints' credit). Hold
+  # compares one edge and keeps the whole reconvergence credit.
+  lassign [setup_with_credit $spread] setup_crossed setup_bound setup_uncredited searched
   dict set found crossed [list setup $setup_crossed hold [sta::worst_slack -min]]
+  dict set found setup_search [list uncredited $setup_uncredited bound $setup_bound paths $searched]
   dict set found derated_arcs [llength $derated]
   dict set found unreached_arcs $unreached
   dict set found skipped_change $skipped
@@ -403,6 +432,22 @@ check "clock nets" {
   set kinds {}
   dict for {label pin} $registers {
     dict incr kinds [get_property [$pin instance] ref_name]
+  }
+  if {$diagnostic_scale ne ""} {
+    foreach name $clock_nets {
+      set leaf 0
+      foreach pin [dict get $clock_loads $name] {
+        if {[dict exists $registers [get_full_name $pin]]} {
+          set leaf 1
+          break
+        }
+      }
+      if {$diagnostic_nets eq "all" || !$leaf} {
+        dict set scaled_nets $name 1
+      }
+    }
+    result diagnostic 0 "coupling of [dict size $scaled_nets] of [llength $clock_nets] tree nets\
+      ($diagnostic_nets) scaled by $diagnostic_scale: not a measurement of the layout"
   }
   result "clock nets" 1 "[llength $clock_nets] nets of [join [lmap clock [all_clocks] {get_name $clock}] {, }],\
     [dict size $registers] register clock pins ([join [lmap {cell count} $kinds {format "%d %s" $count $cell}] {, }]),\
@@ -571,6 +616,10 @@ proc factor_copy {flow_text split state} {
         foreach entry $cap_lines {
           lassign $entry index key node value
           lassign [dict get $fractions $key] slower faster
+          if {[dict exists $::scaled_nets $own]} {
+            set slower [expr {$slower * $::diagnostic_scale}]
+            set faster [expr {$faster * $::diagnostic_scale}]
+          }
           set scaled [expr {$value * max(0.0, 1.0 + ($slower_factor - 1.0) * $slower + ($faster_factor - 1.0) * $faster)}]
           set sum [expr {$sum + $scaled}]
           lappend out "$index $node $scaled"
@@ -942,9 +991,21 @@ foreach mode $modes {
       set once [dict get $found once $kind]
       set crossed [dict get $found crossed $kind]
       figure clock_trees_${kind}_${mode}_${corner}_ns $crossed
-      result "$kind $mode $corner" [expr {$crossed >= $slack_floor}] \
-        [format "WNS %.3f ns with clock nets early and late, %.3f ns with the coupling counted once, %.3f ns as extracted" \
-          $crossed $once [dict get $found extracted $kind]]
+      set text [format "WNS %.3f ns with clock nets early and late, %.3f ns with the coupling counted once, %.3f ns as extracted" \
+        $crossed $once [dict get $found extracted $kind]]
+      set decided 1
+      if {$kind eq "setup"} {
+        set search [dict get $found setup_search]
+        append text [format "; %.3f ns without the constraints' credit, %d paths searched" \
+          [dict get $search uncredited] [dict get $search paths]]
+        # A search cut short leaves a bound below which no path lies: a pass
+        # needs the bound at the floor, and a failure the path found below it.
+        if {[dict get $search bound] < $crossed} {
+          set decided [expr {$crossed < $slack_floor || [dict get $search bound] >= $slack_floor}]
+          append text [format ", cut short: no path below %.3f ns" [dict get $search bound]]
+        }
+      }
+      result "$kind $mode $corner" [expr {$decided && $crossed >= $slack_floor}] $text
     }
     note [format "%s %s: %d arc derates, %d arc states without a clock arrival, largest change on an arc under 0.2 ps %.1f ps" \
       $mode $corner [dict get $found derated_arcs] [dict get $found unreached_arcs] [expr {1e3 * [dict get $found skipped_change]}]]

@@ -1,5 +1,6 @@
 set script [file normalize [info script]]
 source [file join [file dirname $script] flat_session.tcl]
+source [file join [file dirname $script] setup_credit.tcl]
 
 # LIMITS
 set slack_floor 0.0
@@ -55,6 +56,19 @@ if {[info exists ::env(FLAT_MODE)]} {
     finish "$mode $corner"
   }
   set extracted [list setup [sta::worst_slack -max] hold [sta::worst_slack -min]]
+  # The arrival spread under the constraints' derates alone, for the setup
+  # credit, and the same test of it against the timer's removal as at each
+  # level.
+  check credit {
+    set spread [clock_pin_spread]
+    lassign [setup_with_credit $spread] credited
+    if {abs($credited - [dict get $extracted setup]) > 0.001} {
+      error [format "setup with the constraints' credit %.4f ns against %.4f ns with reconvergence removal" \
+        $credited [dict get $extracted setup]]
+    }
+    result credit 1 [format "%d clock pins, setup %.3f ns with the credit as with reconvergence removal" \
+      [dict size $spread] $credited]
+  }
   check derates {
     lassign [level_derates $mode $corner] applied missing
     if {[llength $missing]} {
@@ -62,20 +76,31 @@ if {[info exists ::env(FLAT_MODE)]} {
     }
     result derates 1 "$applied arc derates of both levels"
   }
-  # As at each level, setup takes no reconvergence credit, since its launch
-  # and capture are different edges.
+  # As at each level, setup keeps the crosstalk on the shared clock path and
+  # takes off only the constraints' own 5% there (Setup with the
+  # constraints' credit), while hold keeps the whole reconvergence credit.
   foreach {check delay} {setup max hold min} {
     check $check {
-      sta::set_crpr_enabled [expr {$check eq "hold"}]
-      set worst [sta::worst_slack -$delay]
-      sta::set_crpr_enabled 1
+      set decided 1
+      if {$check eq "setup"} {
+        lassign [setup_with_credit $spread] worst bound uncredited searched
+      } else {
+        set worst [sta::worst_slack -min]
+      }
       if {$worst > 1e20} {
         error "no $check paths"
       }
       set text [format "WNS %.3f ns with clock nets early and late, %.3f ns as extracted" $worst [dict get $extracted $check]]
+      if {$check eq "setup"} {
+        append text [format "; %.3f ns without the constraints' credit, %d paths searched" $uncredited $searched]
+        if {$bound < $worst} {
+          set decided [expr {$worst < $slack_floor || $bound >= $slack_floor}]
+          append text [format ", cut short: no path below %.3f ns" $bound]
+        }
+      }
       figure clock_trees_flat_${check}_${mode}_${corner}_ns $worst
       if {$check in [dict get $judged $corner]} {
-        result $check [expr {$worst >= $slack_floor}] $text
+        result $check [expr {$decided && $worst >= $slack_floor}] $text
       } else {
         note "$check $text, not judged at the $corner corner"
       }

@@ -13,6 +13,8 @@ table="
 good       FAIL noise clk_sram:
 neighbour  FAIL noise clk_sram:
 missing    FAIL inputs:
+credit     FAIL timing func slow:
+diagnostic FAIL diagnostic:
 "
 
 passed=0
@@ -25,6 +27,10 @@ while read -r name expected; do
   # DAMAGE
   # neighbour: wires of rst_n beside the SRAM branch's root net clk_sram at
   # minimum spacing, on both sides of every straight piece. missing: no layout.
+  # credit: 50 ps added to every path's setup credit, which the sessions'
+  # test against the timer's reconvergence removal must refuse. diagnostic:
+  # the coupling of the nets above the leaves scaled to none, which must fail.
+  settings=()
   case $name in
     good)
       def=$build/xpic_beam/6_final.def
@@ -40,9 +46,17 @@ while read -r name expected; do
     missing)
       rm -f "$def"
       ;;
+    credit)
+      def=$build/xpic_beam/6_final.def
+      settings=(SETUP_CREDIT_DAMAGE=0.05)
+      ;;
+    diagnostic)
+      def=$build/xpic_beam/6_final.def
+      settings=(COUPLING_SCALE=0)
+      ;;
   esac
 
-  LEVEL=xpic_beam DEF=$def BUILD=$build CLOCK_TREES_OUT=$scratch/$name THREADS=${THREADS:-4} \
+  env "${settings[@]}" LEVEL=xpic_beam DEF=$def BUILD=$build CLOCK_TREES_OUT=$scratch/$name THREADS=${THREADS:-4} \
     openroad -exit -no_init checks/clock_trees.tcl > "$log" 2>&1
   status=$?
   line=$(grep -F "$expected" "$log" | head -1)
@@ -56,6 +70,10 @@ while read -r name expected; do
       failed=$((failed + 1))
     fi
     continue
+  fi
+  # The credit case must fail on the test, not on anything else in the session.
+  if [ "$name" = credit ] && ! grep -q "with reconvergence removal, before the tree derates" "$scratch/$name/session.func.slow.log"; then
+    line=""
   fi
   if [ $status -ne 0 ] && [ -n "$line" ]; then
     echo "OK   $name: $line"

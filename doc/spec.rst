@@ -596,10 +596,18 @@ the partitions' ``clk`` pins.
   and hold the reverse. No timing windows are used, so every neighbour is
   taken as switching at the worst moment.
 - Launch and capture of a setup check are different edges, and the
-  neighbours' activity at one says nothing of the other, so setup is timed
-  with no reconvergence pessimism removal at all, which also gives up the
-  credit of the 5% on the shared path. Hold compares one edge, and its
-  shared path is removed.
+  neighbours' activity at one says nothing of the other, so setup keeps the
+  crosstalk on the shared part of its clock paths. The constraints' own 5%
+  on that part is taken off, since a cell or wire is as slow or as fast at
+  both edges: each path is timed without reconvergence removal and given
+  back, at the pin where its clock paths part, that pin's latest less its
+  earliest arrival under the constraints' derates alone. Before the tree
+  arcs' derates are set, this must give the timer's own worst setup slack
+  with reconvergence removal, or the check fails. Only the paths up to the
+  worst credited slack are searched, at most 2,000 to an endpoint; where
+  that cuts the search short, the check reports the bound below which no
+  path lies, and a pass needs the bound at the limit. Hold compares one
+  edge, and its shared path is removed.
 - The slack limit keeps only the constraints' uncertainty and derates as
   margin. It also bounds the skew that crosstalk can add between any two
   registers on a path, so the arrival changes at the registers are reported
