@@ -23,15 +23,11 @@ proc clock_pin_spread {} {
     }
     for {set index 0} {$index < [llength $queue]} {incr index} {
       set pin [lindex $queue $index]
-      set times {}
+      set value [pin_spread $pin]
+      if {$value ne ""} {
+        dict set spread [get_full_name $pin] $value
+      }
       foreach vertex [$pin vertices] {
-        foreach min_max {max min} {
-          foreach transition {rise fall} {
-            set path [sta::vertex_worst_arrival_path_rf $vertex $transition $min_max]
-            if {$path eq "NULL" || ![regexp { \S+ \^ \(clock prop\)} [$path tag]]} continue
-            dict lappend times $min_max [sta::time_sta_ui [$path arrival]]
-          }
-        }
         set edges [$vertex out_edge_iterator]
         while {[$edges has_next]} {
           set next [[$edges next] to_pin]
@@ -41,10 +37,6 @@ proc clock_pin_spread {} {
           }
         }
         $edges finish
-      }
-      if {[dict exists $times max] && [dict exists $times min]} {
-        dict set spread [get_full_name $pin] \
-          [expr {[tcl::mathfunc::max {*}[dict get $times max]] - [tcl::mathfunc::min {*}[dict get $times min]]}]
       }
     }
   }
@@ -115,6 +107,7 @@ proc setup_with_credit {spread {path_cap 200000} {endpoint_cap 2000}} {
     -endpoint_path_count $endpoint_cap -sort_by_slack]
   set counts {}
   set latest {}
+  set capture_pins {}
   set lowest_unseen ""
   foreach path_end $ends {
     set uncredited [sta::time_sta_ui [$path_end slack]]
@@ -124,6 +117,11 @@ proc setup_with_credit {spread {path_cap 200000} {endpoint_cap 2000}} {
     }
     set endpoint [get_full_name [$path_end pin]]
     dict incr counts $endpoint
+    if {![dict exists $capture_pins $endpoint]} {
+      set capture [$path_end target_clk_path]
+      dict set capture_pins $endpoint [list [$path_end pin] \
+        [expr {$capture eq "NULL" || $capture eq "" ? {} : [$capture pins]}]]
+    }
     if {![dict exists $latest $endpoint] || $uncredited > [dict get $latest $endpoint]} {
       dict set latest $endpoint $uncredited
     }
@@ -132,17 +130,58 @@ proc setup_with_credit {spread {path_cap 200000} {endpoint_cap 2000}} {
     }
   }
   # An endpoint cut at its cap holds further paths with no less slack than
-  # its last one found, and so does the whole list cut at its cap. No path
-  # lies below the least of those and the best found.
+  # its last one found, and so does the whole list cut at its cap. A path to
+  # the endpoint also has at least the endpoint's slack with the timer's
+  # whole removal, less the most crosstalk that removal can take off on the
+  # endpoint's capture clock path (its latest less earliest arrival now, less
+  # the constraints' part). No path lies below the least of these bounds and
+  # the best found.
+  sta::set_crpr_enabled 1
+  sta::worst_slack -max
   set bound $best
   if {$lowest_unseen ne ""} {
     set bound [expr {min($bound, $lowest_unseen)}]
   }
   dict for {endpoint count} $counts {
-    if {$count >= $endpoint_cap} {
-      set bound [expr {min($bound, [dict get $latest $endpoint])}]
+    if {$count < $endpoint_cap || [dict get $latest $endpoint] >= $best} continue
+    set endpoint_bound [dict get $latest $endpoint]
+    lassign [dict get $capture_pins $endpoint] end_pin pins
+    if {[llength $pins]} {
+      # A pin without a spread can't be where a path's clock paths part,
+      # since its credit would then fail, so it is passed over.
+      set crosstalk 0.0
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        set now [pin_spread $pin]
+        if {$now ne "" && [dict exists $spread $name]} {
+          set crosstalk [expr {max($crosstalk, $now - [dict get $spread $name])}]
+        }
+      }
+      set worst [sta::vertex_worst_slack_path [lindex [$end_pin vertices] 0] max]
+      if {$worst ne "NULL" && $worst ne ""} {
+        set endpoint_bound [expr {max($endpoint_bound, [sta::time_sta_ui [$worst slack]] - $crosstalk)}]
+      }
+    }
+    set bound [expr {min($bound, $endpoint_bound)}]
+  }
+  return [list $best $bound $crossed [llength $ends]]
+}
+
+# Latest less earliest arrival of the clock's rising edge at one pin, under
+# the derates set now, empty where none.
+proc pin_spread {pin} {
+  set times {}
+  foreach vertex [$pin vertices] {
+    foreach min_max {max min} {
+      foreach transition {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $transition $min_max]
+        if {$path eq "NULL" || ![regexp { \S+ \^ \(clock prop\)} [$path tag]]} continue
+        dict lappend times $min_max [sta::time_sta_ui [$path arrival]]
+      }
     }
   }
-  sta::set_crpr_enabled 1
-  return [list $best $bound $crossed [llength $ends]]
+  if {![dict exists $times max] || ![dict exists $times min]} {
+    return ""
+  }
+  return [expr {[tcl::mathfunc::max {*}[dict get $times max]] - [tcl::mathfunc::min {*}[dict get $times min]]}]
 }
