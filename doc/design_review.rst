@@ -419,9 +419,10 @@ specification and the change alone, before its first layout run.
        levels is held to limits of its own (Specification, Clock trees).
      - the clock-entry script on the whole port nets (X-2), and the
        clock-tree script (``make clock-trees``) on every clock net of both
-       levels and flat (X-3; restated limits X-4), which releases 1.2 and
-       1.3 do not meet: open after the tries of X-3, X-5 and X-6, the fix
-       being shielded clock tracks reserved by the floorplan
+       levels and flat (X-3; restated limits X-4, X-8), which releases 1.2
+       and 1.3 do not meet: open after the tries of X-3, X-5, X-6 and X-7;
+       the nets above the leaves need about a tenth of their coupling (D-1),
+       that is shielded clock tracks reserved by the floorplan
    * - DR-21
      - The shields add capacitance to the clock's common path, which the
        insertion-delay budget and the timing views must carry.
@@ -766,8 +767,14 @@ on release 1.3 (runs: Clock entry, X-4).
        worst setup path, although launch and capture are different edges
        whose neighbours switch independently.
      - high
-     - Setup is timed with no reconvergence credit; hold keeps it.
-     - the clock-tree script and its flat timing (X-4)
+     - Setup keeps the crosstalk on the shared clock path; hold keeps the
+       whole reconvergence credit. First setup took no credit at all, which
+       also gave up the constraints' own 5% there and held the top at
+       -0.046 ns with every tree net free of coupling (D-1); since X-8 each
+       path gets that 5% back at the pin where its clock paths part,
+       tested against the timer's own removal before the tree derates.
+     - the clock-tree script and its flat timing (X-4, X-8), self-test case
+       credit
    * - DR-55
      - Derates move arc delays but not the slew at a register's clock pin,
        which changes clock-to-output and the library's hold time by about

@@ -604,10 +604,12 @@ the partitions' ``clk`` pins.
   earliest arrival under the constraints' derates alone. Before the tree
   arcs' derates are set, this must give the timer's own worst setup slack
   with reconvergence removal, or the check fails. Only the paths up to the
-  worst credited slack are searched, at most 2,000 to an endpoint; where
-  that cuts the search short, the check reports the bound below which no
-  path lies, and a pass needs the bound at the limit. Hold compares one
-  edge, and its shared path is removed.
+  worst credited slack are searched, at most 2,000 to an endpoint. The
+  further paths of an endpoint cut there have at least the greater of its
+  last slack found and its slack with the timer's whole removal less the
+  most crosstalk that removal can take off its capture clock path; the
+  check reports the least such bound, and a pass needs it at the limit.
+  Hold compares one edge, and its shared path is removed.
 - The slack limit keeps only the constraints' uncertainty and derates as
   margin. It also bounds the skew that crosstalk can add between any two
   registers on a path, so the arrival changes at the registers are reported

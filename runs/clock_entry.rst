@@ -378,7 +378,8 @@ Left out or estimated:
 - The kit's split overstates the coupled share by 6 to 35 points against the
   field solution, which errs towards more coupling.
 - Setup gives up the reconvergence credit of the constraints' own 5% on the
-  shared clock path (0.051 ns on the partition's worst path).
+  shared clock path (0.051 ns on the partition's worst path). The check
+  takes it back since X-8.
 - The holding resistance counts the input slew's part of the driver's
   transition as resistance, and the whole wire out to the farthest node.
   Both err high.
@@ -479,3 +480,168 @@ now pass and 16 still fail, with two new ones; those not detoured sit at 36%
 to 47%, most of their coupling now to signal wires one track further out.
 Keeping the trunks on tracks of their own, which the floorplan reserves and
 shields, is what is left, and it is not tried here.
+
+X-7: clock gates copied to their registers
+------------------------------------------
+
+A trial of a different kind in scratch build s17 (branch ``icgclone``,
+commit c459059), rebuilt from release 1.3's placement at six threads. In
+the partition the tap-update gates (``u_upd.g_cg[2]`` to ``[10]``), the FIR
+gate ``u_fir.g_cg[2]`` and the error gates ``u_err.g_cg[5]`` to ``[7]`` each
+clock 98 to 368 registers spread over most of the partition, so each gets a
+tree of its own over the whole of it, and those trees' trunks run side by
+side out of the middle (X-4). In the trial the tree stage first cuts each
+gate's registers into groups by halving the longer side of their spread
+until a group spans at most 300 um (half perimeter) or holds four registers
+or fewer, and gives every group past the first a copy of the gate on the
+same clock, enable and test enable, at the group's centre: 39 gates, 281
+copies. The registers' tree then runs on the ungated clock down to the
+gates, and no gated branch leaves its group. The check is that of X-8
+(commit 9123067).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - trial
+   * - after the tree: flops' arrival at slow, skew
+     - 1.453 to 1.701 ns, 0.090 ns
+     - 1.320 to 1.610 ns, 0.145 ns
+   * - route: violations, final setup slow, hold fast
+     - 0, +0.086, +0.105 ns
+     - 0, +0.123, +0.104 ns
+   * - clock nets, their wire
+     - 891, 150 mm
+     - 1,281, 140 mm
+   * - nets over the glitch limit (worst)
+     - 26 (66%)
+     - 19 (70%)
+   * - setup func slow, early and late (without the credit)
+     - -0.500 (-0.551) ns
+     - -0.840 (-0.886) ns
+   * - hold slow and fast, early and late
+     - -0.336, -0.169 ns
+     - -0.153, -0.193 ns
+
+The copies take the gated trunks apart, so fewer nets run beside another
+clock net, but they push the ungated tree four to five levels deeper before
+the gates, and each level carries the same share of coupling as before. The
+clock wire falls by only 7%, since the leaves (74 mm) do not change. It is
+not kept, and the flow is unchanged. Equivalence of a netlist with copied
+gates was not tried.
+
+X-8: setup with the constraints' credit, on release 1.3
+-------------------------------------------------------
+
+The check of commit 9123067 (``make clock-trees`` on the build of release
+1.3, scratch r13, at 14 threads; commit 38bc88a gave the same figures).
+Setup now keeps the crosstalk on the shared part of the launch and capture
+clock paths but takes off the constraints' own 5% there (Specification,
+Clock trees): without that credit the top's setup stayed at -0.046 ns even
+with every tree net free of coupling (D-1). Every session first confirms
+that, before the tree arcs' derates, the credited search gives the timer's
+own worst setup with reconvergence removal, within the 1 ps that the test
+allows; it did at every mode and corner of both levels and flat.
+Glitch, hold and arrival figures do not change from X-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ``xpic_beam``
+     - ``xpic_top``
+     - flat
+   * - setup func slow, early and late, credited
+     - -0.500 ns
+     - -0.472 ns
+     - -0.606 ns
+   * - the same without the credit (X-4's reading)
+     - -0.551 ns
+     - -0.628 ns
+     - -0.728 ns
+   * - paths searched; no path below
+     - 12,106; -0.526 ns
+     - 64,988; -0.573 ns
+     - 181,799; -0.704 ns
+   * - hold slow and fast, early and late
+     - -0.336, -0.169 ns
+     - -0.027, -0.075 ns
+     - -0.336, -0.169 ns
+   * - nets over the glitch limit
+     - 26
+     - 4
+     -
+   * - time at 14 threads
+     - 80 s
+     - 166 s
+     - 285 s
+
+The search stops at 2,000 paths to an endpoint; the multiplier's endpoints
+reach that within the window, so each level reports the path found and the
+bound below which none lies. Both are below the limit, so the failure is
+decided. An endpoint cut there bounds its further paths by the greater of
+its last slack found and its slack with the timer's whole removal less the
+most crosstalk that removal can take off its capture clock path; on these
+layouts the crosstalk is large and the first of the two sets the bound. The self-test (``make clock-trees-selftest``) now has five cases:
+the good layout, the neighbour and the missing layout as before, the credit
+damaged by 50 ps, which the sessions' test refuses
+(``setup with the constraints' credit 0.1363 ns against 0.0863 ns with
+reconvergence removal, before the tree derates``), and a diagnostic run,
+which fails (5 of 5).
+
+D-1: how much coupling the limits leave
+---------------------------------------
+
+The check's diagnostic scale (``COUPLING_SCALE``, with
+``COUPLING_SCALE_NETS``; a run with it fails by design) multiplies the
+coupled share of chosen tree nets before the switch factors, on release
+1.3's layouts (scratch r13).
+"Above the leaves" means the nets none of whose loads is a register: 252 of
+the partition's 891 and 235 of the top's 1,154, among them the ungated
+leaves that feed the clock gates. Setup func slow, early and late:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - coupling kept on the nets above the leaves
+     - ``xpic_beam``
+     - ``xpic_top``
+   * - all (the layout, X-8)
+     - -0.500 ns
+     - -0.472 ns
+   * - a quarter
+     - -0.078 ns (no path below -0.094)
+     -
+   * - a tenth
+     - +0.007 ns (no path below +0.001)
+     - +0.018 ns (no path below -0.039)
+   * - none
+     - +0.064 ns
+     - +0.072 ns (no path below +0.058)
+   * - none, on every tree net as well
+     - +0.086 ns (+0.035 without the credit)
+     - +0.083 ns (-0.046 without the credit)
+
+Every run is the check of commit 9123067 with its diagnostic scale, at five
+threads, three at a time. With the nets above the leaves at a tenth of their
+coupling, hold passes in every mode and corner at both levels (partition
++0.297 ns slow, +0.078 ns fast) and setup reaches the limit, decided in the
+partition and left undecided at the top by its search (a bound of -0.039 ns,
+so that run fails); a quarter is not enough. Without the constraints' credit
+that X-8 restored, the top could not pass even with no coupling at all
+(-0.046 ns). The leaves themselves, which run among the registers' own
+wiring, can keep their coupling. Nets above the
+leaves therefore need about a tenth of the coupling they see now: the share
+that the shielded clock entry reaches (2% at most, X-2), with VSS shields
+beside them and the layers above and below kept clear. The glitch figures
+do not depend on the scale; 20 of the partition's 26 nets over that limit
+sit beside another tree net, which the same tracks would also part.
+
+Three tries under the restated limits have missed (X-5, X-6, X-7), and the
+three of X-3 under the first ones. What is left is shielded clock tracks for
+the tree levels above the leaves, laid out by the floorplan and routed
+before the logic, which this flow's router does not do on its own.
