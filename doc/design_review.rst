@@ -420,9 +420,9 @@ specification and the change alone, before its first layout run.
      - the clock-entry script on the whole port nets (X-2), and the
        clock-tree script (``make clock-trees``) on every clock net of both
        levels and flat (X-3; restated limits X-4, X-8), which releases 1.2
-       and 1.3 do not meet: open after the tries of X-3, X-5, X-6 and X-7;
-       the nets above the leaves need about a tenth of their coupling (D-1),
-       that is shielded clock tracks reserved by the floorplan
+       and 1.3 do not meet: open after the tries of X-3, X-5, X-6, X-7 and
+       X-9; the nets above the leaves need about a tenth of their coupling
+       (Y-1), and side shields leave about half (X-9)
    * - DR-21
      - The shields add capacitance to the clock's common path, which the
        insertion-delay budget and the timing views must carry.
@@ -770,7 +770,7 @@ on release 1.3 (runs: Clock entry, X-4).
      - Setup keeps the crosstalk on the shared clock path; hold keeps the
        whole reconvergence credit. First setup took no credit at all, which
        also gave up the constraints' own 5% there and held the top at
-       -0.046 ns with every tree net free of coupling (D-1); since X-8 each
+       -0.046 ns with every tree net free of coupling (Y-1); since X-8 each
        path gets that 5% back at the pin where its clock paths part,
        tested against the timer's own removal before the tree derates.
      - the clock-tree script and its flat timing (X-4, X-8), self-test case

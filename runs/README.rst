@@ -750,8 +750,8 @@ named by their folder under the cache, committed states by their commit.
      - xpic_beam
      - c459059 (branch icgclone) from 1b055bd placement, scratch s17
      - final, clock-tree script of 9123067
-     - +0.123; see runs/clock_entry.rst early and late
-     - +0.104; see runs/clock_entry.rst
+     - +0.123; -0.840 early and late
+     - +0.104; -0.153 / -0.193 early and late
      -
      - 0
      - clock gates copied to their groups of registers: 19 nets over the glitch limit, not kept
@@ -764,7 +764,16 @@ named by their folder under the cache, committed states by their commit.
      -
      -
      - 26 and 4 tree nets over the 35% glitch limit: limits not met
-   * - D-1
+   * - X-9
+     - xpic_beam
+     - f53aed1 (branch shield) from 1b055bd tree stage, scratch s17/b2
+     - final, clock-tree script of 9123067
+     - +0.044; -0.616 early and late
+     - +0.119; -0.161 / -0.183 early and late
+     - 0
+     - 8 (VSS pieces)
+     - trunks routed first with VSS pieces beside them: 2 nets over the glitch limit, coupling 14.7 of 32.6 pF, not kept
+   * - Y-1
      - both
      - 9123067 on release 1.3's layouts, scratch r13
      - clock-tree script with its diagnostic scale (fails by design)
@@ -814,7 +823,7 @@ Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
 F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4, I-6, I-7), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3, M-4, H-4, V-2, M-5, H-5, V-3, M-6, H-6, V-4),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
 (E-1), signoff_top.rst (W-3, W-6, W-8, W-9, W-10), outline.rst (O-1 to O-7,
-T-O1 to T-O10), clock_entry.rst (X-1 to X-8, D-1), decap.rst (I-5), antenna.rst (A-1 to A-3), spares.rst (SP-1 to SP-6), eco_rehearsal.rst (E-2 to E-5,
+T-O1 to T-O10), clock_entry.rst (X-1 to X-9, Y-1), decap.rst (I-5), antenna.rst (A-1 to A-3), spares.rst (SP-1 to SP-6), eco_rehearsal.rst (E-2 to E-5,
 W-11 to W-13), rc_calibration.rst (K-1, K-2), clock_input_margin.rst (U-1 to U-3). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
 arm xpic_top_routed_arm.png, its clock entry xpic_top_clock_entry.png, and
 the routed partition xpic_beam_routed.png, all of release 1.3 (M-6), and

@@ -540,7 +540,7 @@ The check of commit 9123067 (``make clock-trees`` on the build of release
 Setup now keeps the crosstalk on the shared part of the launch and capture
 clock paths but takes off the constraints' own 5% there (Specification,
 Clock trees): without that credit the top's setup stayed at -0.046 ns even
-with every tree net free of coupling (D-1). Every session first confirms
+with every tree net free of coupling (Y-1). Every session first confirms
 that, before the tree arcs' derates, the credited search gives the timer's
 own worst setup with reconvergence removal, within the 1 ps that the test
 allows; it did at every mode and corner of both levels and flat.
@@ -592,7 +592,7 @@ damaged by 50 ps, which the sessions' test refuses
 reconvergence removal, before the tree derates``), and a diagnostic run,
 which fails (5 of 5).
 
-D-1: how much coupling the limits leave
+Y-1: how much coupling the limits leave
 ---------------------------------------
 
 The check's diagnostic scale (``COUPLING_SCALE``, with
@@ -641,7 +641,68 @@ beside them and the layers above and below kept clear. The glitch figures
 do not depend on the scale; 20 of the partition's 26 nets over that limit
 sit beside another tree net, which the same tracks would also part.
 
-Three tries under the restated limits have missed (X-5, X-6, X-7), and the
-three of X-3 under the first ones. What is left is shielded clock tracks for
-the tree levels above the leaves, laid out by the floorplan and routed
-before the logic, which this flow's router does not do on its own.
+Three tries under the restated limits had missed at this point (X-5, X-6,
+X-7), and the three of X-3 under the first ones. What was left is shielded
+clock tracks for the tree levels above the leaves, routed before the logic,
+which X-9 tries.
+
+X-9: the trunks routed first, with VSS pieces beside them
+---------------------------------------------------------
+
+A fourth try under the restated limits, the kind that Y-1 points to, in
+scratch build s17/b2 (branch ``shield``, commit f53aed1), from release 1.3's
+tree stage at six threads. At the start of the route stage every other net
+is set aside and the 252 nets above the leaves are routed alone (86 mm, 54
+on Metal5 and 32 on Metal4, in about a second, no violation). A script then
+lays VSS pieces on the tracks beside them on Metal4 and Metal5, cut wherever
+they would come near another shape on the layer, and the nets, kept with
+``dont_touch``, stay in place while the rest is routed around them. The
+pieces are not tied to the grid, so the layout is a measurement, not a
+release candidate. Measured with the check of X-8 (commit 9123067).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - trial
+   * - VSS pieces beside the trunks
+     - none
+     - 161.6 mm in 5,432 pieces (93% of both sides)
+   * - global route: overflow edges, setup
+     - 17, -0.355 ns
+     - 0, -0.312 ns
+   * - router violations after the ECO stage
+     - 0
+     - 8, all of them VSS pieces against power vias or the die's edge
+   * - final setup slow, hold fast
+     - +0.086, +0.105 ns
+     - +0.044, +0.119 ns
+   * - coupling of the clock nets on the kit's rules; worst and median share
+     - 32.6 pF; 80%, 24%
+     - 14.7 pF; 65%, 19%
+   * - nets over the glitch limit
+     - 26
+     - 2 (``clknet_1_0_0_clk`` 50%, ``clknet_leaf_6_clk`` 38%)
+   * - setup func slow, early and late
+     - -0.500 ns
+     - -0.616 ns
+   * - hold slow and fast, early and late
+     - -0.336, -0.169 ns
+     - -0.161, -0.183 ns
+   * - register arrival, slow: latest and earliest change
+     - +570, -463 ps
+     - +434, -416 ps
+
+The pieces take the side coupling off: the gated trunks that ran side by side
+fall from 78% to 27% coupled (``clknet_2_1_0__00401_``), and all but two
+nets meet the glitch limit. The coupling that is left goes to the wires
+that cross above and below, which the pieces do not reach, and the whole
+tree keeps 45% of its coupling, not the tenth that Y-1 asks for. The pieces
+also add ground capacitance (``clknet_2_1_0__00401_`` from 155 to 270 fF)
+to a tree that was balanced without them, and setup falls to +0.044 ns as
+extracted and -0.616 ns early and late. Clearing the layers above and below
+the trunks, as at the entry, would close them to every wire that crosses
+the trunks, so that the logic's wires could not pass the tree on those
+layers; that is reasoned, not tried. Not kept; the flow is unchanged.
