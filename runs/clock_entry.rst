@@ -592,6 +592,14 @@ damaged by 50 ps, which the sessions' test refuses
 reconvergence removal, before the tree derates``), and a diagnostic run,
 which fails (5 of 5).
 
+Left out: the test against the timer's removal compares the worst path
+only, so a credit that is wrong on another path shows only where that path
+becomes the worst; and the walk over the clock network that the credit
+needs is a third copy of the one in the coupling session and the
+insertion-delay script. ``make clock-trees`` now takes about 22 minutes in
+CI, against about 5 before, for the credited search at every mode and
+corner and the two new self-test cases.
+
 Y-1: how much coupling the limits leave
 ---------------------------------------
 
