@@ -130,7 +130,11 @@ After the synchronized reset ends, on the falling edge of ``mbist_en`` and
 on a ``cfg_init_req`` pulse, the partition lowers ``sts_ready``, waits 12
 cycles for write-backs in flight, and writes all 256 words: ``w_HH[0]`` and
 ``w_VV[0]`` to ``cfg_tap_start + j0``, every other tap and the history to 0.
-``sts_ready`` rises at most 272 cycles after the request. An input is
+A change of ``cfg_tap_start`` while an initialization runs gives each word
+the old or the new value. ``sts_ready`` rises at most 272 cycles after the
+request. At the top, ``u_align`` releases again at most 290 ``clk`` cycles
+after the edge that samples ``rst_n`` high, edge 0 of a ``CTRL`` write with
+bit 0, or the edge that samples ``mbist_en`` low. An input is
 accepted when ``sts_ready`` is high at the edge that samples it. An input
 with ``in_valid`` high while ``sts_ready`` is low is dropped, gives no
 output, and is counted in ``sts_drop_count``. A request during an
@@ -263,8 +267,11 @@ In each cycle in which ``u_iso`` and all four partitions are ready:
 - else if the oldest head has age 5, the beams that hold ``T`` are released
   and the others get ``in_valid`` low for this release, each counted in
   ``ALIGN_MISS_COUNT``,
-- a released buffer drops the entries ahead of ``T`` (counted in
-  ``ALIGN_DROP_COUNT``) and pops ``T``.
+- a released buffer drops the entries ahead of the oldest entry with tag
+  ``T`` (counted in ``ALIGN_DROP_COUNT``) and pops that entry.
+
+``u_align`` releases only to ready partitions, so no released sample is
+dropped and ``BEAM_DROP`` stays 0 in the block.
 
 An entry that reaches age 6 is dropped and counted in ``ALIGN_DROP_COUNT``,
 whether or not the block is ready. So offsets of up to 5 cycles are paired
@@ -281,15 +288,17 @@ polarization ``p``, with ``g_b`` the weight of beam ``b`` and subchannel
 - ``z_bp = sat10(y_bp - rnd(g_b * y_mp, 10))`` (complex product),
 - ``g_b = sat12(g_b + rnd(8 * sum_p z_bp * csgn(conj(y_mp)), mu_b))``.
 
-Where beam ``m`` has no valid output in that release, ``z_b = y_b`` and
-``g_b`` is not updated. With ``iso_adapt_en`` low no weight is written back.
-Beams missing from a release get the candidate tag, zero samples and
-``in_valid`` low. The same 10-cycle hazard rule and 11-cycle bypass as
-in the partition apply to the weight word of ``t``, with its own counter
-``ISO_HAZARD_COUNT``. The weights of the four beams share one 96-bit word
-(``{g_3, g_2, g_1, g_0}``, each ``{q, i}``) over three SRAMs. They are
-initialized to 0 after reset, after memory BIST and on request, and
-``u_iso`` is not ready while it initializes.
+Where beam ``b`` or beam ``m`` has no valid output in that release, ``g_b``
+is not updated, and where only ``m`` has none, ``z_b = y_b``. With
+``iso_adapt_en`` low no weight is written back. Which weight updates of
+releases in flight see a new ``ISO_CFG``, field by field, is free. Every
+release after the write lands sees it. Beams missing from a release get the
+candidate tag, zero samples and ``in_valid`` low. The same 10-cycle hazard
+rule and 11-cycle bypass as in the partition apply to the weight word of
+``t``, with its own counter ``ISO_HAZARD_COUNT``. The weights of the four
+beams share one 96-bit word (``{g_3, g_2, g_1, g_0}``, each ``{q, i}``) over
+three SRAMs. They are initialized to 0 after reset, after memory BIST and on
+request, and ``u_iso`` is not ready while it initializes.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -305,10 +314,15 @@ The ring is a 40-bit shift register ``sr = {addr[7:0], data[31:0]}`` in the
 - otherwise, and while no read is in flight, ``sr`` shifts right:
   ``sr = {ring_din, sr[39:1]}``.
 
-``ring_dout`` is ``sr[0]`` from a flop. An update or capture while the ring
-is busy is refused and sets the overrun flag. A transfer takes at most 8
-``ring_clk`` cycles, after which the ring is idle again; the host waits that
-long after each update or capture.
+With ``ring_update`` and ``ring_capture`` both high, the update is taken
+first. A capture of address 0 is then served with the status before the
+edge, and a capture of any other address is refused. A refusal at the edge
+of a status read leaves ``overrun`` set.
+
+``ring_dout`` is ``sr[0]`` from a flop. An update, or a capture of any
+address but 0, while the ring is busy is refused and sets the overrun flag.
+A transfer takes at most 8 ``ring_clk`` cycles, after which the ring is idle
+again; the host waits that long after each update or capture.
 
 The request crosses to ``clk`` by a four-phase handshake. The ``clk`` side
 acts on the rising edge of the synchronized request: a write loads the
@@ -350,8 +364,8 @@ register. The held word has no reset and changes only when the ring is idle.
      - ``STATUS``
      - R
      - bit 0 ``reset_flag`` (1 after ``rst_n``), bits 4:1 ``sts_ready`` of
-       beams 0 to 3, bit 5 ``u_iso`` ready, bit 6 ``mbist_done``, bit 7
-       ``mbist_fail``
+       beams 0 to 3, one ``clk`` cycle late, bit 5 ``u_iso`` ready, bit 6
+       ``mbist_done``, bit 7 ``mbist_fail``
    * - 0x04 + b
      - ``BEAM_CFG[b]``
      - R/W
@@ -391,8 +405,11 @@ register. The held word has no reset and changes only when the ring is idle.
      - bit ``6b+j`` SRAM ``j`` of beam ``b``, bits 26:24 iso SRAMs 0 to 2,
        30 ``mbist_done``, 31 ``mbist_fail``
 
-Other addresses read 0 and ignore writes. All counters are 16-bit,
-saturating, cleared by ``rst_n`` and by ``CTRL`` bit 1.
+Other addresses read 0 and ignore writes. Bits that no field names read 0,
+and a write to address 0 changes nothing. All counters are 16-bit,
+saturating, cleared by ``rst_n`` and by ``CTRL`` bit 1. ``CTRL`` bit 1
+clears each counter at one ``clk`` edge within six ``clk`` cycles after edge
+0 of the write. The edge within that window is free.
 
 Resets
 ~~~~~~
@@ -409,7 +426,10 @@ Resets
      - 4 ``clk`` cycles and 2 ``ring_clk`` cycles
      - configuration to defaults, ``reset_flag`` set, all SRAMs
        initialized after release; a ring request in flight is cancelled
-       (``cancelled`` set) and does not load after release
+       (``cancelled`` set) and does not load after release. A request that
+       the ``clk`` side has already served when ``rst_n`` falls completes
+       or is cancelled, which is free. After a cancelled read, ``sr[31:0]``
+       is not defined.
    * - ``ring_rst_n``
      - ``ring_clk``
      - 4 ``ring_clk`` cycles
@@ -421,24 +441,31 @@ Both resets assert asynchronously and are released through a reset
 synchronizer. No port accepts a transfer while the logic behind it is in
 reset: the alignment releases nothing until all SRAMs are initialized,
 samples reaching age 6 meanwhile are dropped, so the first release after
-ready holds at most the five newest samples, and ring commands are ignored
+ready holds at most the six newest samples, and ring commands are ignored
 while ``ring_rst_n`` is low and refused while ``clk_in_reset`` is set. In ``test_mode`` every synchronized reset is held
 inactive and every clock gate is open.
 
 Memory BIST
 ~~~~~~~~~~~
 
-``mbist_en`` is synchronized to ``clk``. On its rising edge the controller
-stops the alignment releases, waits 16 cycles for the pipelines to drain,
-holds every ``MEN`` low, raises ``BIST_EN`` on all 27 SRAMs, holds ``MEN``
-low again, and runs March C- on all SRAMs at once
-(writes on port A, reads on port B, a read and a write of one address in
-different cycles). It then lowers ``BIST_EN`` with the same idle cycles and
-raises ``mbist_done``, with ``mbist_fail`` high if any SRAM failed. The
-partitions and ``u_iso`` initialize their SRAMs as soon as ``BIST_EN`` falls.
-The result stays until ``mbist_en`` falls, which clears ``mbist_done`` and
-``mbist_fail``, initializes all 27 SRAMs once more and opens the stream
-again. ``MBIST_RESULT`` keeps the per-SRAM flags until the next BIST entry or
+``mbist_en`` is synchronized to ``clk`` and sampled as a level. Once it is
+sampled high the controller stops the alignment releases, waits 16 cycles
+for the pipelines to drain, holds every ``MEN`` low, raises ``BIST_EN`` on
+all 27 SRAMs, holds ``MEN`` low again, and runs March C- on all SRAMs at
+once (writes on port A, reads on port B, a read and a write of one address
+in different cycles). It then lowers ``BIST_EN`` with the same idle cycles
+and raises ``mbist_done``, with ``mbist_fail`` high if any SRAM failed.
+``mbist_done`` rises 2,596 ``clk`` cycles after the edge that samples
+``mbist_en`` high, later by the rest of an initialization in progress. With
+``mbist_en`` high when ``rst_n`` ends, a BIST starts once the initialization
+after the release ends. The partitions and ``u_iso`` initialize their SRAMs
+as soon as ``BIST_EN`` falls. The result stays until ``mbist_en`` falls,
+which clears ``mbist_done`` and ``mbist_fail``, initializes all 27 SRAMs
+once more and opens the stream again. ``mbist_en`` falling before
+``mbist_done`` ends the test. ``BIST_EN`` falls with the same idle cycles,
+``mbist_done`` and ``mbist_fail`` stay low, ``MBIST_RESULT``'s flags are not
+defined, and the SRAMs are initialized as after a complete test.
+``MBIST_RESULT`` keeps the per-SRAM flags until the next BIST entry or
 ``rst_n``. An initialization request through ``CTRL`` is ignored while BIST
 is active. Each BIST_EN change has two idle cycles with every ``MEN`` low on
 each side.
@@ -571,6 +598,6 @@ samples ``ring_update`` or ``ring_capture``, with ``clk`` at 160 MHz.
 
 A read of address 0 loads ``sr[31:0]`` at edge 0 and shifts from edge 1.
 The worst case of a transfer is therefore 8 cycles, which is the wait the
-host keeps after each update or capture. Commands are taken from the third
-rising ``ring_clk`` edge after ``ring_rst_n`` rises and from the fifth after
-``rst_n`` rises, when ``clk_in_reset`` has cleared.
+host keeps after each update or capture. Commands are taken from the fourth
+rising ``ring_clk`` edge after ``ring_rst_n`` rises and from the sixth after
+``rst_n`` rises. A command one edge earlier may be ignored or refused.
