@@ -109,6 +109,8 @@ endef
 bench_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(THREADS) \
 	--top-module $(2) --Mdir $(1)/obj -o $(2) $(CELL_MODELS) $(3) > $(1)/build.log 2>&1
+# The simulator stops at the first $$error unless told otherwise.
+bench_all_errors := +verilator+error+limit+1000
 # $(call bench_run,bench folder,bench top,plusargs,period,log)
 bench_run = $(1)/obj/$(2) +verilator+quiet $(3) +period_ns=$(4) > $(5) 2>&1
 
@@ -116,4 +118,4 @@ bench_run = $(1)/obj/$(2) +verilator+quiet $(3) +period_ns=$(4) > $(5) 2>&1
 # $(call signoff_early,DESIGN,database)
 signoff_early = signoff run signoff/$(1).toml -j $(THREADS) --early $(2) --out $(BUILD)/signoff/$(1).early
 # $(call signoff_full,DESIGN)
-signoff_full = signoff run signoff/$(1).toml -j $(THREADS)
+signoff_full = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS)
