@@ -125,6 +125,31 @@ $(BUILD)/bench/%/built: $(BUILD)/bench/%/sources.hash
 $(LEVELS:%=%-bench): %-bench: $(BUILD)/bench/%/built
 	$(call each_run,$*,$(BUILD)/bench/$*,$(call bench_run,$(BUILD)/bench/$*,$($*_bench_top),$$plusargs,$($*_period),$$log))
 
+# RING CROSSING BENCH
+# The ring's side of the crossing alone, with its two resets released one
+# ring_clk edge apart. Every failed check is reported, not only the first.
+ring_serial_rtl := rtl/xpic_sync.sv rtl/xpic_clock_gate.sv rtl/xpic_ring_serial.sv
+ring_serial_bench_files := tb/xpic_ring_serial_tb.sv
+ring_serial_bench_top := xpic_ring_serial_tb
+ring_serial_plusargs := $(bench_all_errors)
+
+.PHONY: ring-bench ring-sim ci-ring-bench
+
+# $(call single_run,name,log,command that writes the log)
+define single_run
+	@if $(3) && grep -v "^- " $(2) | tail -n 1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $(2); \
+	then echo "PASS  $(1)"; \
+	else echo "FAIL  $(1) (see $(2))"; exit 1; fi
+endef
+
+ring-bench: $(BUILD)/bench/ring_serial/built
+	$(call single_run,ring_serial,$(BUILD)/bench/ring_serial/run.log,$(call bench_run,$(BUILD)/bench/ring_serial,$(ring_serial_bench_top),$(ring_serial_plusargs),$(xpic_top_period),$(BUILD)/bench/ring_serial/run.log))
+
+ring-sim:
+	@mkdir -p "$$(readlink -m $(BUILD)/sim/ring_serial)"
+	@$(call simulate_list,$(BUILD)/sim/ring_serial/files.f,$(ring_serial_rtl) $(ring_serial_bench_files))
+	$(call single_run,ring_serial,$(BUILD)/sim/ring_serial/run.log,$(call simulate,$(BUILD)/sim/ring_serial/files.f,$(ring_serial_bench_top),1,,$(xpic_top_period),$(BUILD)/sim/ring_serial/run.log))
+
 # FOUR-STATE SIMULATION
 # The same runs in four states, so that an unknown that reaches a check fails.
 sim: $(foreach level,$(LEVELS),$(level)-sim)
@@ -367,7 +392,7 @@ CI_STAGE_xpic_top ?= final
 last_def = $$(ls $(BUILD)/$(1)/[2-6]_*.def | sort | tail -n 1)
 partition_chains = $$(sed -n 's/^SCAN [0-9]* chains of //p' $(BUILD)/xpic_beam/3_place.log | sed 's/ flops$$//')
 
-ci_steps := ci-lock $(LEVELS:%=ci-function-%) ci-fourstate ci-selftest \
+ci_steps := ci-lock $(LEVELS:%=ci-function-%) ci-ring-bench ci-fourstate ci-selftest \
 	$(LEVELS:%=ci-flow-%) $(LEVELS:%=ci-early-%) $(LEVELS:%=ci-floorplan-%) \
 	$(LEVELS:%=ci-spares-%) ci-spare-selftest $(LEVELS:%=ci-equiv-%) ci-clock-entry ci-clock-trees \
 	ci-rc-calibration ci-clock-input-margin
@@ -382,6 +407,9 @@ ci-lock:
 
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/$*.function
+
+ci-ring-bench:
+	$(MAKE) --no-print-directory ring-bench
 
 ci-fourstate:
 	tools/fourstate.sh

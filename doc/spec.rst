@@ -272,8 +272,10 @@ Clock-domain crossings
   ``clk`` side samples it.
 - Read data return the same way. The ``clk`` side holds them until the
   request falls.
-- ``rst_n`` enters the ``ring_clk`` domain through ``xpic_sync``. It cancels a
-  request at once and blocks new ones while the ``clk`` domain is in reset.
+- ``rst_n`` enters the ``ring_clk`` domain through a reset synchronizer and
+  then ``xpic_sync``, which has no reset, so that the ring sees the ``clk``
+  domain's state through a reset of its own. It clears the ring's request at
+  once and blocks new ones while the ``clk`` domain is in reset.
 - ``mbist_en`` is synchronized to ``clk``. ``test_mode`` and ``scan_en`` are
   static in each mode and are not synchronized.
 
@@ -285,7 +287,17 @@ assert asynchronously and are released through ``xpic_reset_sync``. Each
 partition synchronizes ``rst_n`` itself. The held word is loaded only on the
 rising edge of the synchronized request and has no reset, and ``rst_n`` also
 cancels the request in the ring domain. An update that was issued therefore
-completes with the intact word or not at all, whichever domain is reset. The
+completes with the intact word or not at all, whichever domain is reset.
+
+Where two synchronizers release one reset, they can resolve the same rise
+one edge apart. In the ring domain ``ring_rst_n`` is released through the
+ring's own synchronizer and, joined with ``rst_n``, through the request
+flop's. A command is taken only when both have released and the ``clk``
+domain is seen running, and the held word is loaded only then. In the
+``clk`` domain the top and each partition release ``rst_n`` through their own
+synchronizers. ``u_align`` releases only to partitions that report
+``sts_ready``, which rises after their initialization, so an edge between
+them is never seen at a port. The
 outcome of each reset alone and each reset's minimum
 length are given in Interface (Resets). ``test_mode`` holds every synchronized
 reset inactive.
@@ -1181,6 +1193,15 @@ never meet on one address.
        initialization
 
 Every run compares with the model from the first valid sample after reset.
+
+A bench of the ring's side of the crossing alone (``make ring-bench``) drives
+the two reset inputs of the transfer state and the request flop directly,
+released at one edge or one ``ring_clk`` edge apart either way round, with a
+command at the first edges after each release and a model of the ``clk``
+side. The ring must be idle within 8 cycles, every command must complete or
+be refused, and no request may rise while its flop or the ``clk`` domain is
+in reset. Two-state simulation of the whole top cannot release two
+synchronizers of one reset apart.
 
 On the netlists we run:
 

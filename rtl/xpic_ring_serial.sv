@@ -36,19 +36,18 @@ module xpic_ring_serial (
     .q     (ack_seen)
   );
 
-  // Running is assumed until seen otherwise, so a command in the first cycle after the
-  // ring's own reset is taken. A clk reset at that time still cancels it.
-  xpic_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_run_sync (
+  // Never reset, so the clk domain's state is followed through a reset of the
+  // ring alone. Both edges of clk_run_n stay synchronous to the transfer state.
+  xpic_sync u_run_sync (
     .clk   (ring_clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (clk_run_n),
     .q     (clk_running)
   );
 
   // COMMANDS
   logic busy;
+  logic ready;
   logic start_write;
   logic status_read;
   logic start_read;
@@ -57,18 +56,21 @@ module xpic_ring_serial (
   logic take_data;
   logic [31:0] ring_status;
 
+  // Both reset synchronizers of the ring must have released, since they can
+  // resolve one ring_clk edge apart.
+  assign ready       = rst_n & request_rst_n & clk_running;
   assign busy        = request | issued | ack_seen | (hold != 4'd0);
-  assign start_write = ring_update & ~busy & clk_running;
+  assign start_write = ring_update & ~busy & ready;
   assign status_read = ring_capture & (shift_reg[39:32] == 8'h00);
-  assign start_read  = ring_capture & ~status_read & ~busy & ~start_write & clk_running;
+  assign start_read  = ring_capture & ~status_read & ~busy & ~start_write & ready;
   assign refused     = (ring_update & ~start_write) | (ring_capture & ~status_read & ~start_read);
   assign cancel      = issued & ~clk_running;
   assign take_data   = reading & request & ack_seen & ~cancel;
   assign ring_status = {28'd0, cancelled, ~clk_running, overrun, busy};
 
   // HELD WORD
-  // No reset, and loaded only while idle, so a request cut short by ring_rst_n still
-  // presents the word it was issued with.
+  // No reset, and loaded only while idle and out of reset, so a request cut short by
+  // ring_rst_n still presents the word it was issued with.
   logic held_clk;
 
   xpic_clock_gate u_held_gate (

@@ -67,7 +67,7 @@ reason = "acknowledge back into ring_clk, four-phase handshake"
 scheme = "qualified"
 from = ["u_ring.u_serial.held"]
 modes = ["func", "mbist"]
-reason = "held word, loaded only while the ring is idle and read by clk only after the synchronized request"
+reason = "held word, loaded only while the ring is idle and both its reset synchronizers have released, and read by clk only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
