@@ -931,8 +931,10 @@ current files.
      - 0.28 mA per cut
 
 The peak workload is the workload run of the top testbench (Verification),
-all four beams at full rate on the 256-subchannel plan with every filter and
-update active. Its activity drives both levels' power and IR runs.
+all four beams at full scale on the 256-subchannel plan with every filter and
+update active. Each beam carries QPSK at +127 or -127 on I and Q of both
+polarizations in every cycle, and the leakage added to it saturates at the
+8-bit limits. Its activity drives both levels' power and IR runs.
 
 Spare cells
 -----------
@@ -1134,9 +1136,11 @@ never meet on one address.
      - checks
    * - ``+test=workload``
      - both
-     - full rate on the 256-subchannel plan with every filter and update
-       active. The top's run prints ``FIGURE throughput_msps`` (1280 at full
-       rate) and writes the activity of the peak workload.
+     - QPSK at +127 or -127 on I and Q of both polarizations (full scale)
+       in every cycle on the 256-subchannel plan, with every filter and
+       update active. Every input reaches both 8-bit limits. The top's run
+       prints ``FIGURE throughput_msps`` (1280 at full rate) and writes the
+       activity of the peak workload.
    * - ``+test=plan12``
      - both
      - full rate on the 12-subchannel plan, every subchannel back after 12

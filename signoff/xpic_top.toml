@@ -125,6 +125,11 @@ release = true
 fails = "bench:run/test=reset_xfer"
 
 [[fault]]
+patch = "tests/faults/ring_run_assumed.patch"
+release = true
+fails = "bench:run/test=reset_both"
+
+[[fault]]
 patch = "tests/faults/align_wait_all.patch"
 release = true
 fails = "bench:run/test=align"

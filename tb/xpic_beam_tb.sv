@@ -4,7 +4,8 @@ typedef enum int {
   DATA_UNIFORM,
   DATA_CM,
   DATA_SMALL,
-  DATA_EXTREME
+  DATA_EXTREME,
+  DATA_QPSK
 } data_mode_e;
 
 typedef enum int {
@@ -175,7 +176,8 @@ class xpic_beam_traffic;
   endfunction
 
   // Constant-modulus data use 64 phases on circles of amplitude_h and
-  // amplitude_v, mixed by the leakage of the subchannel.
+  // amplitude_v, QPSK data the corners at amplitude_h and amplitude_v on I
+  // and Q. Both are mixed by the leakage of the subchannel and saturated.
   function void send(int tag, bit frame, data_mode_e mode);
     int phase_h;
     int phase_v;
@@ -188,13 +190,20 @@ class xpic_beam_traffic;
     int vi;
     int vq;
     case (mode)
-      DATA_CM: begin
-        phase_h = int'($urandom % 64);
-        phase_v = int'($urandom % 64);
-        sh_i = amplitude_h * cosine[phase_h];
-        sh_q = amplitude_h * sine[phase_h];
-        sv_i = amplitude_v * cosine[phase_v];
-        sv_q = amplitude_v * sine[phase_v];
+      DATA_CM, DATA_QPSK: begin
+        if (mode == DATA_QPSK) begin
+          sh_i = ($urandom % 2) ? amplitude_h : -amplitude_h;
+          sh_q = ($urandom % 2) ? amplitude_h : -amplitude_h;
+          sv_i = ($urandom % 2) ? amplitude_v : -amplitude_v;
+          sv_q = ($urandom % 2) ? amplitude_v : -amplitude_v;
+        end else begin
+          phase_h = int'($urandom % 64);
+          phase_v = int'($urandom % 64);
+          sh_i = amplitude_h * cosine[phase_h];
+          sh_q = amplitude_h * sine[phase_h];
+          sv_i = amplitude_v * cosine[phase_v];
+          sv_q = amplitude_v * sine[phase_v];
+        end
         hi = sat8(round_real(sh_i + leak_hv_i[tag] * sv_i - leak_hv_q[tag] * sv_q));
         hq = sat8(round_real(sh_q + leak_hv_i[tag] * sv_q + leak_hv_q[tag] * sv_i));
         vi = sat8(round_real(sv_i + leak_vh_i[tag] * sh_i - leak_vh_q[tag] * sh_q));
@@ -856,17 +865,41 @@ module xpic_beam_tb;
     longint window_outputs;
     real start_ns;
     real throughput;
+    int values [4];
+    int at_limit [4][2];
+    string names [4] = '{"in_hi", "in_hq", "in_vi", "in_vq"};
     watchdog_limit = 20000;
     source.push_config(256, 4, 6, 8192, 1'b1);
-    source.amplitude_h = 92.0;
-    source.amplitude_v = 92.0;
+    source.amplitude_h = 127.0;
+    source.amplitude_v = 127.0;
     source.new_leakage(0.25);
     source.make_plan(256, 1'b0);
-    run_plan(1024, 0, 0, DATA_CM);
+    run_plan(1024, 0, 0, DATA_QPSK);
     window_start = cycle;
     window_outputs = outputs_checked;
     start_ns = $realtime;
-    run_plan(256 * 36, 0, 0, DATA_CM);
+    source.push_plan(256 * 36, 0, 0, DATA_QPSK);
+
+    // every input reaches both limits of its 8 bits
+    foreach (at_limit[k, sign])
+      at_limit[k][sign] = 0;
+    foreach (source.items[i]) begin
+      if (source.items[i].kind != ITEM_CYCLE || !source.items[i].valid)
+        continue;
+      values = '{source.items[i].hi, source.items[i].hq, source.items[i].vi, source.items[i].vq};
+      foreach (values[k]) begin
+        if (values[k] == 127)
+          at_limit[k][0]++;
+        if (values[k] == -128)
+          at_limit[k][1]++;
+      end
+    end
+    foreach (at_limit[k]) begin
+      if (at_limit[k][0] == 0 || at_limit[k][1] == 0)
+        fail($sformatf("%s at +127 %0d times and at -128 %0d times", names[k], at_limit[k][0], at_limit[k][1]));
+    end
+    drain();
+
     window_outputs = outputs_checked - window_outputs;
     throughput = 2.0 * real'(window_outputs) * 1000.0 / ($realtime - start_ns);
     if (window_outputs != cycle - window_start)

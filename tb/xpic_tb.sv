@@ -155,6 +155,13 @@ module xpic_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  longint ring_cycle;
+
+  initial ring_cycle = 0;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
   // TRAFFIC SETTINGS
   bit          traffic_on;
   int          plan_size;
@@ -171,6 +178,7 @@ module xpic_tb;
   int          amplitude_h;
   int          amplitude_v;
   int unsigned stream_seed;
+  longint      at_limit [4][4][2];  // inputs at +127 and -128, by beam and by hi, hq, vi, vq
 
   // master stream, one entry per cycle, which each beam follows at its offset
   bit          master_valid [HISTORY];
@@ -324,6 +332,7 @@ module xpic_tb;
     int source;
     sample_t s;
     cycle_in_t record;
+    logic [7:0] values [4];
 
     n = cycle + 1;
     slot = int'(n % HISTORY);
@@ -365,6 +374,15 @@ module xpic_tb;
                           master_frame[source % HISTORY]);
       end
       record.beam[b] = s;
+      if (s.valid) begin
+        values = '{s.hi, s.hq, s.vi, s.vq};
+        foreach (values[k]) begin
+          if (values[k] == 8'h7F)
+            at_limit[b][k][0]++;
+          if (values[k] == 8'h80)
+            at_limit[b][k][1]++;
+        end
+      end
       chn_valid[b] = s.valid;
       chn_frame[b] = s.frame;
       chn_tag[8 * b +: 8] = s.tag;
@@ -714,6 +732,21 @@ module xpic_tb;
     status = data[3:0];
   endtask
 
+  // Status read at the next edge with no address shifted in, which needs sr[39:32]
+  // at zero, as it is after ring_rst_n. Also returns the capture edge and rst_n there.
+  task automatic ring_status_at_once(output logic [3:0] status, output longint capture_cycle,
+                                     output logic capture_rst_n);
+    logic [31:0] data;
+    ring_tick(1'b0, 1'b0, 1'b1);
+    capture_cycle = ring_cycle;
+    capture_rst_n = rst_n;
+    for (int i = 0; i < 32; i++) begin
+      data[i] = ring_sample;
+      ring_tick(1'b0, 1'b0, 1'b0);
+    end
+    status = data[3:0];
+  endtask
+
   task automatic check_regs(input logic [7:0] addrs [$], input logic [31:0] wants [$], input string what);
     logic [31:0] values [$];
     logic [31:0] mask;
@@ -907,9 +940,14 @@ module xpic_tb;
   // TESTS
   task automatic test_workload();
     longint span;
+    string names [4] = '{"hi", "hq", "vi", "vq"};
     configure_all(256, 3, 3, 8192, 4);
+    amplitude_h = 127;
+    amplitude_v = 127;
     set_streams(0, 0, 0, 0);
     set_plan(256, 1'b0);
+    foreach (at_limit[b, k, sign])
+      at_limit[b][k][sign] = 0;
     span = 256 * 12;
     throughput_count = 0;
     throughput_from = cycle + 512;
@@ -919,6 +957,15 @@ module xpic_tb;
     $display("FIGURE throughput_msps %0d",
              longint'(real'(throughput_count) * 2.0 * 1000.0 / (real'(span) * period_ns)));
     check_counters("workload");
+
+    // every input of every beam reaches both limits of its 8 bits
+    for (int b = 0; b < 4; b++) begin
+      foreach (names[k]) begin
+        if (at_limit[b][k][0] == 0 || at_limit[b][k][1] == 0)
+          fail($sformatf("beam %0d %s at +127 %0d times and at -128 %0d times", b, names[k], at_limit[b][k][0],
+                         at_limit[b][k][1]));
+      end
+    end
   endtask
 
   task automatic test_plan12();
@@ -1448,6 +1495,77 @@ module xpic_tb;
     erase_percent = 0;
   endtask
 
+  localparam int CLK_RESET_EXTRA = 60;   // ring_clk periods that rst_n stays low after ring_rst_n rises
+  localparam int RING_FIRST_EDGE = 4;    // first ring_clk edge after ring_rst_n that takes a command
+
+  // Both resets low, then ring_rst_n released alone while rst_n stays low for about
+  // 3 us. Either a status read at the given edge after the release, or an update
+  // there and a status read ten edges later. The update carries the sr that
+  // ring_rst_n cleared, so it aims at address 0.
+  // One edge before RING_FIRST_EDGE a command may also be ignored, because the
+  // ring's reset synchronizers can resolve one edge apart. An ignored status read
+  // leaves sr cleared and reads as zero, and an ignored update sets no overrun.
+  task automatic ring_release_first(input int command_edge, input bit update);
+    logic [3:0] status;
+    logic [3:0] want;
+    logic [3:0] ignored;
+    longint     released;
+    longint     capture_cycle;
+    logic       capture_rst_n;
+    string      what;
+
+    what = update ? $sformatf("update at edge %0d after ring_rst_n alone rose", command_edge)
+                  : $sformatf("status read at edge %0d after ring_rst_n alone rose", command_edge);
+    drain();
+    @(negedge ring_clk);
+    #(RING_PERIOD / 8.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(ring_rst_min_ns);
+    @(negedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b1;
+    released = ring_cycle;
+
+    fork
+      begin
+        #(CLK_RESET_EXTRA * RING_PERIOD);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (command_edge - 1)
+          ring_tick(1'b0, 1'b0, 1'b0);
+        if (update) begin
+          ring_tick(1'b0, 1'b1, 1'b0);
+          if (ring_cycle - released != command_edge || rst_n !== 1'b0)
+            fail($sformatf("bench timing: %s came at edge %0d with rst_n %b", what, ring_cycle - released, rst_n));
+          repeat (9) ring_tick(1'b0, 1'b0, 1'b0);
+          want = 4'b0110;
+          ignored = 4'b0100;
+        end else begin
+          want = 4'b0100;
+          ignored = 4'b0000;
+        end
+        ring_status_at_once(status, capture_cycle, capture_rst_n);
+        if (capture_rst_n !== 1'b0 || (!update && capture_cycle - released != command_edge))
+          fail($sformatf("bench timing: %s, status captured at edge %0d with rst_n %b", what,
+                         capture_cycle - released, capture_rst_n));
+        if (command_edge >= RING_FIRST_EDGE && status !== want)
+          fail($sformatf("%s: ring status %b at edge %0d with rst_n low, expected %b", what, status,
+                         capture_cycle - released, want));
+        if (command_edge < RING_FIRST_EDGE && status !== want && status !== ignored)
+          fail($sformatf("%s: ring status %b at edge %0d with rst_n low, expected %b, or %b if ignored", what,
+                         status, capture_cycle - released, want, ignored));
+      end
+    join
+
+    expect_clk_reset();
+    push_event(EV_RESET, cycle);
+    wait_ready(what);
+    check_config(what);
+    check_status(4'b1111, 1'b1, what);
+  endtask
+
   task automatic test_reset_both();
     logic [3:0] status;
     random_config();
@@ -1487,6 +1605,16 @@ module xpic_tb;
     drain();
     check_counters("after both resets");
     check_config("after both resets");
+
+    // ring_rst_n released ahead of rst_n
+    for (int update = 0; update < 2; update++) begin
+      for (int command_edge = RING_FIRST_EDGE - 1; command_edge <= RING_FIRST_EDGE; command_edge++) begin
+        random_config();
+        ring_release_first(command_edge, update[0]);
+      end
+    end
+    burst_check(120);
+    check_counters("after ring_rst_n released first");
   endtask
 
   task automatic test_ring();
