@@ -406,7 +406,7 @@ ci-lock:
 	signoff lock
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/$*.function
 
 ci-ring-bench:
 	$(MAKE) --no-print-directory ring-bench
