@@ -1186,7 +1186,10 @@ never meet on one address.
      - ``ring_rst_n`` alone in the same way
    * - ``+test=reset_both``
      - top
-     - both resets together at their minimum lengths from a random start state
+     - both resets together at their minimum lengths from a random start
+       state, then ``ring_rst_n`` released alone while ``rst_n`` stays low,
+       with a status read and an update at the third and fourth ``ring_clk``
+       edges after the release
    * - ``+test=reset_xfer``
      - top
      - each reset alone in each cycle of a ring transfer, the word loading
