@@ -818,15 +818,52 @@ named by their folder under the cache, committed states by their commit.
      -
      - 0
      - SIGNOFF PASS, 31 passed; 0 cells changed, 12 nets rerouted
+   * - X-10
+     - both, flat
+     - cc8f1ed, the top laid out again with the mended ring
+     - clock-tree script
+     - -0.500 / -0.478 / -0.599 early and late (beam / top / flat)
+     - -0.169 / -0.134 / -0.169 early and late
+     -
+     -
+     - 26 and 5 tree nets over the 35% glitch limit: limits not met
+   * - RR-1
+     - ring bench
+     - 9d1522e's ring, then 075f81a
+     - bench of xpic_ring_serial, resets released apart
+     -
+     -
+     -
+     -
+     - 10 errors before the mend (busy for good), 8 of 8 cases after
+   * - RR-2
+     - xpic_top
+     - 70bdca2, and its fault patch
+     - bench reset_both, ring_rst_n released first
+     -
+     -
+     -
+     -
+     - clk_in_reset read 0 before the mend; fault caught at edge 4
+   * - M-7
+     - both
+     - cc8f1ed, clean clone, new machine
+     - make signoff
+     - partition +0.086 / 0; top +0.092 / 0
+     - +0.105; +0.124
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; flat, power at full scale (574.4 mW), dft pass; clock-trees failed (pending)
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
-F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4, I-6, I-7), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3, M-4, H-4, V-2, M-5, H-5, V-3, M-6, H-6, V-4),
+F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4, I-6 to I-8), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3, M-4, H-4, V-2, M-5, H-5, V-3, M-6, H-6, V-4),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
 (E-1), signoff_top.rst (W-3, W-6, W-8, W-9, W-10), outline.rst (O-1 to O-7,
-T-O1 to T-O10), clock_entry.rst (X-1 to X-9, Y-1), decap.rst (I-5), antenna.rst (A-1 to A-3), spares.rst (SP-1 to SP-6), eco_rehearsal.rst (E-2 to E-5,
-W-11 to W-13), rc_calibration.rst (K-1, K-2), clock_input_margin.rst (U-1 to U-3). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
-arm xpic_top_routed_arm.png, its clock entry xpic_top_clock_entry.png, and
-the routed partition xpic_beam_routed.png, all of release 1.3 (M-6), and
+T-O1 to T-O10), clock_entry.rst (X-1 to X-10, Y-1), decap.rst (I-5), antenna.rst (A-1 to A-3), spares.rst (SP-1 to SP-6), eco_rehearsal.rst (E-2 to E-5,
+W-11 to W-13), rc_calibration.rst (K-1, K-2), clock_input_margin.rst (U-1 to U-3), ring_reset.rst (RR-1, RR-2, M-7). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
+arm xpic_top_routed_arm.png and its clock entry xpic_top_clock_entry.png,
+of the top laid out again with the mended ring (M-7), and the routed
+partition xpic_beam_routed.png, of release 1.3 (M-6, the same layout in M-7), and
 spare_map.py draws the spare maps xpic_beam_spares.png and xpic_top_spares.png.
 signoff.csv holds the figures of the last recorded whole run of each level,
 which the sign-off's record check compares against.

@@ -714,3 +714,51 @@ extracted and -0.616 ns early and late. Clearing the layers above and below
 the trunks, as at the entry, would close them to every wire that crosses
 the trunks, so that the logic's wires could not pass the tree on those
 layers; that is reasoned, not tried. Not kept; the flow is unchanged.
+
+X-10: the top laid out again with the mended ring
+-------------------------------------------------
+
+``make clock-trees`` at commit cc8f1ed on the partition of release 1.3,
+rebuilt on a new machine from the checkout with every view byte for byte as
+released, and on the top laid out again with the mended ring (runs: Ring
+reset release), at 10 threads. The partition's figures are those of X-8 to
+the digit. The top's tree is a new one of 1,233 nets, against 1,154.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ``xpic_beam``
+     - ``xpic_top``
+     - flat
+   * - setup func slow, early and late, credited
+     - -0.500 ns
+     - -0.478 ns
+     - -0.599 ns
+   * - the same without the credit
+     - -0.551 ns
+     - -0.623 ns
+     - -0.722 ns
+   * - paths searched; no path below
+     - 12,106; -0.526 ns
+     - 111,838; -0.583 ns
+     - 178,721; -0.697 ns
+   * - hold slow and fast, early and late
+     - -0.336, -0.169 ns
+     - -0.264, -0.134 ns
+     - -0.336, -0.169 ns
+   * - nets over the glitch limit; worst
+     - 26; 66%
+     - 5; 41% (``clknet_1_0_0_clk_sram``)
+     -
+   * - time at 10 threads
+     - 102 s
+     - 244 s
+     - 322 s
+
+The top's setup and glitch figures are close to X-8's. Its hold with the
+tree arcs early and late fell from -0.027 / -0.075 ns to -0.264 / -0.134 ns
+(slow / fast), while hold as extracted rose from +0.107 to +0.124 ns. The
+tree is new, with 79 more nets, and the paths behind the change were not
+traced. The item stays pending.

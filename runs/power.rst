@@ -338,3 +338,59 @@ links once the decaps are in. On the MY run it reads 60.3% without the
 decaps against 49.8% with them, both under 70%. The R0 run, whose figure
 ``make power`` judges (51.8% in I-6), was not repeated without the decaps,
 so its figure without them is not checked.
+
+I-8: the peak workload at full scale
+------------------------------------
+
+The specification's peak workload is all four beams at full scale. The
+workload runs had driven less: the top's bench QPSK at +-64 with a few LSBs
+of noise, the partition's bench a constant-modulus circle of radius 92. Both
+now drive QPSK at +127 or -127 on I and Q of both polarizations, mixed by the
+leakage and saturated at the 8-bit limits, and each run checks that every
+input of every beam reaches both limits (commit 70bdca2). The power step of
+M-7 (commit cc8f1ed; the partition's layout is release 1.3's, the top's is
+new) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M-6, earlier workload
+     - M-7, full scale
+   * - power, block / partition
+     - 597.4 / 136.8 mW
+     - 574.4 / 131.0 mW
+   * - partition drop fed as placed R0, VDD / VSS
+     - 0.455% (worse rail)
+     - 0.410% / 0.431%
+   * - partition drop fed as placed MY, VDD / VSS
+     - 0.678% (worse rail)
+     - 0.661% / 0.349%
+   * - top drop, VDD / VSS
+     - 0.408% (worse rail)
+     - 0.248% / 0.409%
+   * - flat drop at 1.25 times
+     - 1.817%
+     - 1.776%
+   * - current density at 1.25 times, partition / top
+     - 51.8% / 57.0%
+     - 50.0% / 44.8%
+
+::
+
+   drop/VDD 0.661 % (at most 0.72), 7.93 mV at _38862_ (1681.92, 828.313)
+   drop/VSS 0.409 % (at most 0.88), 4.91 mV at _33001_ (78.685, 1130.47)
+   PASS current density: worst 50.0% of the LEF limit
+   PASS current density: worst 44.8% of the LEF limit
+   PASS flat drop: worst 1.776% at 1.25 times the workload (budget 2%)
+
+Full scale draws 4% less than the earlier workloads. We read the cause from
+the stimulus, not from a run that proves it: at +-127 about half of the
+inputs sit at a limit once the leakage is added, so their bits toggle less
+than those of the earlier, smaller samples with noise or random phases. The
+earlier, higher activity passed every limit on the same partition layout
+(M-6), so the partition's figures hold for both. The top's layout is new,
+and the earlier activity was not run on it. The top's current density fell
+most, from 57.0% on a Metal1 rail in the arm's lowest rows to 44.8% on a
+VSS Metal1 rail at (503.45, 1175.58) um of the new layout. The limits' 1.25
+times factor is well above the 4% between the two workloads.

@@ -8,7 +8,7 @@ xpic_beam,exceptions,11
 xpic_beam,hold_slack_ns,0.104526
 xpic_beam,max_delays_ns,6.25
 xpic_beam,period_ns,6.25
-xpic_beam,power_mw,136.822
+xpic_beam,power_mw,130.985
 xpic_beam,setup_slack_ns,0.086328
 xpic_beam,synth_cells,27445
 xpic_beam,timed_endpoints,24830
@@ -28,19 +28,19 @@ xpic_beam_eco,synth_cells,27371
 xpic_beam_eco,timed_endpoints,24835
 xpic_beam_eco,wire_length_um,1.93381e+06
 xpic_top,bench_throughput_msps,1280
-xpic_top,cell_area_um2,630907
+xpic_top,cell_area_um2,622593
 xpic_top,core_area_um2,1.10975e+06
 xpic_top,die_area_um2,6.99791e+06
-xpic_top,excepted_endpoints,1444
+xpic_top,excepted_endpoints,1438
 xpic_top,exceptions,17
-xpic_top,hold_slack_ns,0.107338
+xpic_top,hold_slack_ns,0.12398
 xpic_top,max_delays_ns,6.25
 xpic_top,period_ns,6.25
-xpic_top,power_mw,597.391
-xpic_top,setup_slack_ns,0.083457
-xpic_top,synth_cells,31207
-xpic_top,timed_endpoints,31072
-xpic_top,wire_length_um,2.65038e+06
+xpic_top,power_mw,574.423
+xpic_top,setup_slack_ns,0.091768
+xpic_top,synth_cells,31022
+xpic_top,timed_endpoints,31065
+xpic_top,wire_length_um,2.4651e+06
 xpic_top_eco,bench_throughput_msps,1280
 xpic_top_eco,cell_area_um2,630907
 xpic_top_eco,core_area_um2,1.10975e+06
