@@ -854,13 +854,31 @@ named by their folder under the cache, committed states by their commit.
      - 0
      - 0
      - SIGNOFF PASS at both levels; flat, power at full scale (574.4 mW), dft pass; clock-trees failed (pending)
+   * - H-7
+     - xpic_top
+     - bc231a2, M-7's build
+     - hand-off read-back
+     -
+     -
+     -
+     -
+     - worst port 0.191 ns; 24 and 6 items passed
+   * - V-5
+     - both
+     - bc231a2, M-7's build
+     - signoff run --release
+     - as M-7
+     -
+     -
+     -
+     - SIGNOFF PASS at both levels; top faults 16 of 16, record 16 of 16
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
 F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4, I-6 to I-8), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3, M-4, H-4, V-2, M-5, H-5, V-3, M-6, H-6, V-4),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
 (E-1), signoff_top.rst (W-3, W-6, W-8, W-9, W-10), outline.rst (O-1 to O-7,
 T-O1 to T-O10), clock_entry.rst (X-1 to X-10, Y-1), decap.rst (I-5), antenna.rst (A-1 to A-3), spares.rst (SP-1 to SP-6), eco_rehearsal.rst (E-2 to E-5,
-W-11 to W-13), rc_calibration.rst (K-1, K-2), clock_input_margin.rst (U-1 to U-3), ring_reset.rst (RR-1, RR-2, M-7). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
+W-11 to W-13), rc_calibration.rst (K-1, K-2), clock_input_margin.rst (U-1 to U-3), ring_reset.rst (RR-1, RR-2, M-7, H-7, V-5). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
 arm xpic_top_routed_arm.png and its clock entry xpic_top_clock_entry.png,
 of the top laid out again with the mended ring (M-7), and the routed
 partition xpic_beam_routed.png, of release 1.3 (M-6, the same layout in M-7), and

@@ -59,7 +59,7 @@ routing:
      - clean; ``ring_clk`` ran 115 um in the arm to its tree's first buffer
        and picked up 25 ps
    * - and a buffer at the mouth for ``ring_clk``, layers blocked over the
-     shielded stretch only, the resets shielded too
+       shielded stretch only, the resets shielded too
      - clean, every limit met
 
 ::

@@ -160,8 +160,48 @@ seven in the partition, all caught.
      - 5%
      - the top's new routing beside it (limit 10%)
 
-Not run here: ``signoff run --release`` and ``make antenna-strict``, and the
-metal-only ECO rehearsals, whose change lists were written for release 1.3's
-layouts. The top's whole run planted only the faults that are not marked for
-a release; the new fault of RR-2 is marked for one and was run on its own
-(RR-2).
+Not run here: ``make antenna-strict``, and the metal-only ECO rehearsals,
+whose change lists were written for release 1.3's layouts. The top's whole
+run planted only the faults that are not marked for a release; the release
+run below plants them all, the new fault of RR-2 among them.
+
+H-7: hand-off read-back of the new views
+----------------------------------------
+
+``make handoff-check`` on the build of M-7, commit bc231a2 (the views are
+those of cc8f1ed and equal runs/handoff_manifest.txt).
+
+::
+
+   PASS slow setup: 458 ports compared, worst difference -0.191 ns at scan_in[9]
+   PASS slow hold: 458 ports compared, worst difference +0.170 ns at scan_in[9]
+   PASS fast setup: 458 ports compared, worst difference +0.085 ns at scan_out[4]
+   PASS fast hold: 458 ports compared, worst difference +0.062 ns at scan_in[9]
+   liberty_readback: 24 passed, 0 failed
+   lef_readback: 6 passed, 0 failed
+
+V-5: signoff run --release on the same build
+--------------------------------------------
+
+On the build of M-7 after H-7, commit bc231a2 (the same design, views and
+recorded figures as cc8f1ed), the partition first, each with ``-j 8``
+(17 and 65 minutes). Every fault is planted, those marked for a release too,
+and ``record`` compares each run's figures with runs/signoff.csv as M-7
+wrote it.
+
+::
+
+   SIGNOFF PASS xpic_beam: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  faults       7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed
+
+   SIGNOFF PASS xpic_top: 33 passed; not applicable: frozen
+   PASS  rebuilt      1 of 1 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  faults       16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed
+
+The design is still not signed off, since the clock-tree item is pending
+(X-10). This state was not named a release.
