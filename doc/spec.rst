@@ -274,8 +274,9 @@ Clock-domain crossings
   request falls.
 - ``rst_n`` enters the ``ring_clk`` domain through a reset synchronizer and
   then ``xpic_sync``, which has no reset, so that the ring sees the ``clk``
-  domain's state through a reset of its own. It clears the ring's request at
-  once and blocks new ones while the ``clk`` domain is in reset.
+  domain's state through a reset of its own. The synchronizer's output clears
+  the ring's request at once, and the ``xpic_sync`` output blocks new ones
+  while the ``clk`` domain is in reset.
 - ``mbist_en`` is synchronized to ``clk``. ``test_mode`` and ``scan_en`` are
   static in each mode and are not synchronized.
 
@@ -289,15 +290,27 @@ rising edge of the synchronized request and has no reset, and ``rst_n`` also
 cancels the request in the ring domain. An update that was issued therefore
 completes with the intact word or not at all, whichever domain is reset.
 
+A reset that asserts between clock edges must not reach the decision of a
+flop that it does not reset, or flops that record one decision can resolve
+it differently. The ring therefore takes a command, ends a read and counts
+a transfer as busy from signals that change only at ``ring_clk`` edges: its
+own synchronized reset, which resets every flop that records the decision,
+and the ``clk`` domain seen running. The request flop is reset by either
+synchronized reset at once and so is released before a command can be
+taken. Its state is followed through ``issued``, which is set and cleared
+with it at edges. A command taken in the two edges after ``rst_n`` falls is
+cancelled when the ring sees the ``clk`` domain in reset. When
+``ring_rst_n`` asserts at the edge of a command, the held word may load,
+but the ``clk`` side has read it within four ``clk`` cycles of the request's
+rise, long before that edge. On the ``clk`` side the strobe uses a copy of
+the acknowledge that is set in reset, so no term of the read data's clock
+gate rises while ``rst_n`` asserts.
+
 Where two synchronizers release one reset, they can resolve the same rise
-one edge apart. In the ring domain ``ring_rst_n`` is released through the
-ring's own synchronizer and, joined with ``rst_n``, through the request
-flop's. A command is taken only when both have released and the ``clk``
-domain is seen running, and the held word is loaded only then. In the
-``clk`` domain the top and each partition release ``rst_n`` through their own
-synchronizers. ``u_align`` releases only to partitions that report
-``sts_ready``, which rises after their initialization, so an edge between
-them is never seen at a port. The
+one edge apart. In the ``clk`` domain the top and each partition release
+``rst_n`` through their own synchronizers. ``u_align`` releases only to
+partitions that report ``sts_ready``, which rises after their
+initialization, so an edge between them is never seen at a port. The
 outcome of each reset alone and each reset's minimum
 length are given in Interface (Resets). ``test_mode`` holds every synchronized
 reset inactive.

@@ -58,17 +58,6 @@ module xpic_ring (
     .rst_sync_n (clk_run_n)
   );
 
-  // Either reset clears the ring's request at once. Both are joined ahead of one
-  // synchronizer so that the request flop sees a single clean reset.
-  logic request_rst_n;
-
-  xpic_reset_sync u_request_rst_sync (
-    .clk        (ring_clk),
-    .rst_n      (rst_n & ring_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (request_rst_n)
-  );
-
   // CROSSING
   logic        request;
   logic [40:0] held;
@@ -78,7 +67,6 @@ module xpic_ring (
   xpic_ring_serial u_serial (
     .ring_clk      (ring_clk),
     .rst_n         (ring_rst_sync_n),
-    .request_rst_n (request_rst_n),
     .clk_run_n     (clk_run_n),
     .test_en       (test_en),
     .ring_din      (ring_din),

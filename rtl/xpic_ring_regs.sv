@@ -43,6 +43,7 @@ module xpic_ring_regs (
   // The held word is quiet from before the request rises until the acknowledge falls,
   // so it is read here without synchronization.
   logic        request_seen;
+  logic        served;
   logic        strobe;
   logic        write;
   logic        read;
@@ -57,15 +58,19 @@ module xpic_ring_regs (
     .q     (request_seen)
   );
 
+  // served follows ack but is set in reset, so that neither term of the strobe
+  // rises while rst_n asserts and the read data's gate stays shut.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack <= 1'b0;
+      ack    <= 1'b0;
+      served <= 1'b1;
     end else begin
-      ack <= request_seen;
+      ack    <= request_seen;
+      served <= request_seen;
     end
   end
 
-  assign strobe = request_seen & ~ack;
+  assign strobe = request_seen & ~served;
   assign write  = strobe & held[40];
   assign read   = strobe & ~held[40];
   assign addr   = held[39:32];

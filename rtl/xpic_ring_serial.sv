@@ -2,7 +2,6 @@
 module xpic_ring_serial (
   input  logic        ring_clk,
   input  logic        rst_n,
-  input  logic        request_rst_n,
   input  logic        clk_run_n,
   input  logic        test_en,
 
@@ -56,16 +55,17 @@ module xpic_ring_serial (
   logic take_data;
   logic [31:0] ring_status;
 
-  // Both reset synchronizers of the ring must have released, since they can
-  // resolve one ring_clk edge apart.
-  assign ready       = rst_n & request_rst_n & clk_running;
-  assign busy        = request | issued | ack_seen | (hold != 4'd0);
+  // Commands and their outcome are decided from signals that change at ring_clk
+  // edges only, so every flop that records a decision sees the same one. issued
+  // stands in for the request, which rst_n clears between edges.
+  assign ready       = rst_n & clk_running;
+  assign busy        = issued | ack_seen | (hold != 4'd0);
   assign start_write = ring_update & ~busy & ready;
   assign status_read = ring_capture & (shift_reg[39:32] == 8'h00);
   assign start_read  = ring_capture & ~status_read & ~busy & ~start_write & ready;
   assign refused     = (ring_update & ~start_write) | (ring_capture & ~status_read & ~start_read);
   assign cancel      = issued & ~clk_running;
-  assign take_data   = reading & request & ack_seen & ~cancel;
+  assign take_data   = reading & issued & ack_seen & ~cancel;
   assign ring_status = {28'd0, cancelled, ~clk_running, overrun, busy};
 
   // HELD WORD
@@ -85,7 +85,12 @@ module xpic_ring_serial (
   end
 
   // REQUEST
-  // rst_n clears the request at once, so the clk side never sees it rise after its own reset.
+  // Either reset clears the request at once, so the clk side never sees it rise
+  // after its own reset. The request flop is released no later than ready rises.
+  logic request_rst_n;
+
+  assign request_rst_n = rst_n & clk_run_n;
+
   always_ff @(posedge ring_clk or negedge request_rst_n) begin
     if (!request_rst_n) begin
       request <= 1'b0;

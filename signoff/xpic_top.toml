@@ -67,7 +67,7 @@ reason = "acknowledge back into ring_clk, four-phase handshake"
 scheme = "qualified"
 from = ["u_ring.u_serial.held"]
 modes = ["func", "mbist"]
-reason = "held word, loaded only while the ring is idle and both its reset synchronizers have released, and read by clk only after the synchronized request"
+reason = "held word, loaded at a ring_clk edge that takes a command, with the ring idle, out of its own reset and seeing the clk domain running, or at the edge at which ring_rst_n asserts; clk reads it only after the synchronized request rises, within four clk cycles, so before the next ring_clk edge"
 
 [[crossing]]
 scheme = "qualified"
