@@ -1215,13 +1215,17 @@ never meet on one address.
 Every run compares with the model from the first valid sample after reset.
 
 A bench of the ring's side of the crossing alone (``make ring-bench``) drives
-the two reset inputs of the transfer state and the request flop directly,
-released at one edge or one ``ring_clk`` edge apart either way round, with a
-command at the first edges after each release and a model of the ``clk``
-side. The ring must be idle within 8 cycles, every command must complete or
-be refused, and no request may rise while its flop or the ``clk`` domain is
-in reset. Two-state simulation of the whole top cannot release two
-synchronizers of one reset apart.
+its two synchronized reset inputs directly, with a model of the ``clk`` side.
+They are released at one edge or one or two ``ring_clk`` edges apart either
+way round, with a command at the first edges after each release. The
+``clk`` domain's reset also falls 0.1 ns before and 0.1 ns after the edge of
+an update, of a read and of a served read's acknowledge. The ring must be
+idle within 8 cycles, every command must complete, be refused or be
+cancelled, no request may rise while the request flop is in reset, and the
+runs either side of an edge must end alike. Two-state simulation of the
+whole top can neither release two synchronizers of one reset apart nor let
+flops resolve one edge differently, so these cases test that no decision of
+the ring uses a signal that changes between edges.
 
 On the netlists we run:
 
