@@ -150,6 +150,24 @@ ring-sim:
 	@$(call simulate_list,$(BUILD)/sim/ring_serial/files.f,$(ring_serial_rtl) $(ring_serial_bench_files))
 	$(call single_run,ring_serial,$(BUILD)/sim/ring_serial/run.log,$(call simulate,$(BUILD)/sim/ring_serial/files.f,$(ring_serial_bench_top),1,,$(xpic_top_period),$(BUILD)/sim/ring_serial/run.log))
 
+# RESET CROSSINGS
+# Every flop, memory or macro input of the elaborated top whose data, enable
+# or clock-gate enable reaches a flop that rst_n or ring_rst_n resets while
+# its own reset does not, folded over the partitions and generate indices.
+# RTL_ROOT names another tree that holds an rtl/ folder.
+.PHONY: reset-crossings
+RTL_ROOT := .
+reset_crossings_dir := $(BUILD)/reset_crossings
+
+reset-crossings:
+	@mkdir -p "$$(readlink -m $(reset_crossings_dir))"
+	rm -f $(addprefix $(reset_crossings_dir)/,xpic_top.json xpic_top.log listing.txt detail.txt)
+	tests/reset_crossings/elaborate.sh $(RTL_ROOT) $(reset_crossings_dir)/xpic_top.json
+	python3 tests/reset_crossings/crossings.py $(reset_crossings_dir)/xpic_top.json \
+	  --detail $(reset_crossings_dir)/detail.txt > $(reset_crossings_dir)/listing.txt \
+	  || { rm -f $(reset_crossings_dir)/listing.txt; exit 1; }
+	@wc -l $(reset_crossings_dir)/listing.txt
+
 # FOUR-STATE SIMULATION
 # The same runs in four states, so that an unknown that reaches a check fails.
 sim: $(foreach level,$(LEVELS),$(level)-sim)

@@ -1227,6 +1227,12 @@ whole top can neither release two synchronizers of one reset apart nor let
 flops resolve one edge differently, so these cases test that no decision of
 the ring uses a signal that changes between edges.
 
+``make reset-crossings`` lists every flop, memory or macro input of the
+elaborated top whose data, enable or clock gate reaches a flop that
+``rst_n`` or ``ring_rst_n`` clears while its own reset does not. It is a
+listing for review, not a pass or fail check. Each group is judged in the
+run record (runs: Ring reset release).
+
 On the netlists we run:
 
 - the top testbench on the synthesized and final netlists of both levels,
