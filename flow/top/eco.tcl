@@ -20,6 +20,25 @@ set started [clock seconds]
 extract_corners $build_dir/5_route.def $build_dir/5_2_eco_0 [list $beam_lef]
 report_eco_figures "before"
 
+# HOLD AT THE INPUT PORTS
+# The budgets of the channel and scan inputs count from a reference register
+# near the mean clock arrival, with no reconvergence credit. The tree nets'
+# coupling moves that register early and a port register late, each by up to
+# 13 percent of its latency (Specification, Clock trees), so hold at these
+# ports is repaired with twice that taken off their minimum delay.
+set tree_shift 0.13
+
+proc repair_hold_at_ports {margin} {
+  global tree_shift
+  lassign [at_mean_arrival clk] - clock - reference
+  set extra [expr {2.0 * $tree_shift * [clock_arrival $reference fast]}]
+  set ports [get_ports {chn_* scan_in*}]
+  puts [format "HOLD input ports repaired with %.3f ns off their minimum delay" $extra]
+  set_input_delay -clock $clock -reference_pin $reference -min [expr {-$extra}] $ports
+  repair_timing -hold -hold_margin $margin
+  set_input_delay -clock $clock -reference_pin $reference -min 0.0 $ports
+}
+
 # ROUNDS
 # As in the partition, with the partitions' diodes added again for nets that
 # repair split.
@@ -39,7 +58,7 @@ while {$rounds < $max_rounds} {
   buffer_slew_misses
   repair_design -slew_margin $eco_slew_margin -cap_margin 5
   repair_timing -setup -setup_margin 0.0
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold_at_ports $eco_hold_margin
   puts "PARTITION DIODES [add_beam_diodes beam_eco${rounds}_diode] added after repair"
   global_connect
   if {[finish_eco_round $reports/5_2_eco_drc.rpt] == 0} {
