@@ -1334,6 +1334,16 @@ module xpic_tb;
     traffic_on = 1'b1;
     wait_cycles(300);
 
+    // The second update is refused while busy and sets overrun, which only ring_rst_n
+    // can clear before the status read below. The first changes tap_start alone, which
+    // the traffic does not see until an initialization.
+    ring_shift_in({BEAM_CFG + 8'd2, beam_word(260, 5, 4, 1'b1)});
+    ring_tick(1'b0, 1'b1, 1'b0);
+    ring_tick(1'b0, 1'b1, 1'b0);
+    repeat (RING_HOLD) ring_tick(1'b0, 1'b0, 1'b0);
+    expected.write(BEAM_CFG + 2, beam_word(260, 5, 4, 1'b1));
+    push_event(EV_CONFIG, cycle);
+
     // ones in the shift register, which the reset must clear
     ring_shift_in('1);
     ring_reset_pulse();
