@@ -762,3 +762,149 @@ tree arcs early and late fell from -0.027 / -0.075 ns to -0.264 / -0.134 ns
 (slow / fast), while hold as extracted rose from +0.107 to +0.124 ns. The
 tree is new, with 79 more nets, and the paths behind the change were not
 traced. The item stays pending.
+
+X-11: the paths behind the top's hold under the tree arcs
+---------------------------------------------------------
+
+Each timing session of the check of commit cc8f1ed was run again on X-10's
+layout (scratch s19), with the worst hold paths reported once the tree
+arcs were derated. Release 1.3's top was rebuilt from commit 1b055bd in
+another scratch folder; its views equal release 1.3's manifest byte for
+byte, and the check gave X-8's top figures to the digit.
+
+On X-10 every hold miss of the top but a few dozen is a channel input into
+``u_align``'s port registers (164 of 198 endpoints at the slow corner, 154
+of 200 at the fast one):
+
+::
+
+   chn_hi[17] -> u_align.port_word[83]    slow   -0.264 ns
+   chn_hq[24] -> u_align.port_word[131]   fast   -0.134 ns
+
+The channel inputs' budget counts from a reference register, the register
+clock pin nearest the mean clock arrival, and a port path gets no
+reconvergence credit. With the tree arcs early and late the reference
+moves early and the port register late:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - layout
+     - reference register, early
+     - port register, late
+     - hold, slow / fast
+   * - release 1.3 (X-8)
+     - ``u_align ... slot_word[1]``, -0.194 / -0.080 ns
+     - ``port_word[125]``, +0.249 / +0.097 ns
+     - passes, +0.12 ns at the slow corner
+   * - X-10
+     - ``u_iso.prod_i[67]``, -0.331 / -0.133 ns
+     - ``port_word[83]``, +0.335 / +0.127 ns
+     - -0.264 / -0.134 ns
+
+X-10's tree put the reference register in ``u_iso``, on a branch with more
+coupling than release 1.3's, and the port registers' branches moved
+further too. On release 1.3 the worst hold was elsewhere: ``u_iso``
+registers fed by other ``u_iso`` registers at the fast corner (-0.075 ns,
+``step_g`` and ``grad_g``) and a scan hop into ``u_ring.u_regs.iso_cfg[14]``
+at the slow one (-0.027 ns).
+
+X-12: the top laid out for the ring decided at edges
+----------------------------------------------------
+
+Commit b1afcae changes the top's netlist (the ring's request synchronizer
+out, ``served`` in), and the top was laid out again (scratch s19, six
+threads). The tree builder drew a new tree for it: 757 buffers against
+1,154, leaves of eight registers mostly, 1.80 to 1.93 ns latency and 137
+ps skew. Each try below was judged at the top with the clock-tree check of
+commit cc8f1ed. Figures are the final setup as extracted, then the
+check's glitch count, setup and hold with the tree arcs early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - try
+     - final setup
+     - nets over 35%
+     - setup, tree arcs
+     - hold slow / fast, tree arcs
+   * - release 1.3 (X-8)
+     - +0.083
+     - 4
+     - -0.472
+     - -0.027 / -0.075
+   * - ring of 075f81a (X-10)
+     - +0.092
+     - 5
+     - -0.478
+     - -0.264 / -0.134
+   * - flow unchanged
+     - +0.052, one slew miss
+     - 4
+     - -0.609
+     - -0.177 / -0.081
+   * - clock network derated 13% beyond the 5% for every hold repair
+       before routing
+     - -0.111
+     - 6
+     - -0.801
+     - +0.126 / -0.016
+   * - channel inputs' minimum delay lowered by twice 13% of the
+       reference's latency for the hold repairs before routing
+     - -0.020
+     - 5
+     - -0.716
+     - -0.125 / -0.090
+   * - leaves of four registers
+     - -0.385 at routing, stopped
+     -
+     -
+     -
+   * - tree built without the data paths' timing, channel inputs as above
+     - +0.033
+     - 5
+     - -0.614
+     - -0.238 / -0.203
+   * - the same with the clock derate for hold, before routing or in the
+       ECO rounds
+     - -0.111; -0.478 after the ECO, stopped
+     -
+     -
+     -
+   * - the same with a hold margin of 0.30 ns before routing
+     - -0.088
+     -
+     -
+     -
+   * - flow unchanged, channel inputs lowered in the ECO rounds only
+     - +0.095
+     - 5
+     - -0.556
+     - -0.063 / -0.079
+   * - the same with the scan inputs too (kept, commit 1990e5f)
+     - +0.084
+     - 5
+     - -0.563
+     - -0.012 / -0.078
+
+Hold repair with the clock network derated does what the check asks for
+hold, but ``u_iso``'s multiplier paths fail setup afterwards: with the
+derate on, those paths read negative during the repair, so the repair does
+not keep its buffers off them. A larger hold margin moves 7,145 endpoints
+and fails setup the same way. A tree built without the data paths gives
+less latency but more hold misses between ``u_iso`` registers and scan
+hops. Bounding the skew to 0.10 ns gave the same tree. The kept try leaves
+the tree and routing of the unchanged flow and adds hold buffers only at
+the channel and scan inputs, in the ECO rounds on the routed database.
+
+Against release 1.3 the kept layout is better on slow hold, 3 ps worse on
+fast hold, where the worst path is again inside ``u_iso`` (``z_g[40]`` to
+``grad_g[40]``, -0.078 ns, with 0.108 ns of reconvergence credit), and
+worse on setup (-0.563 against -0.472 ns) and on glitch, with a fifth net at
+35.3% (``clknet_2_2_0_clk``, 68% coupled, its largest neighbours signal
+nets). The setup figure is set by ``u_iso``'s multiplier paths, whose launch
+and capture clocks part near the root of the tree this netlist gets. With
+the flow unchanged that net read 34.9%, and the wires of the ECO's port
+buffers take it over. The item stays pending.
