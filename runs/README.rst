@@ -872,16 +872,61 @@ named by their folder under the cache, committed states by their commit.
      -
      -
      - SIGNOFF PASS at both levels; top faults 16 of 16, record 16 of 16
+   * - X-11
+     - xpic_top
+     - cc8f1ed's check on X-10's layout and on release 1.3 rebuilt, scratch s19
+     - clock-tree sessions with the worst hold paths reported
+     -
+     - -0.264 / -0.134 on X-10, channel inputs; -0.027 / -0.075 on release 1.3, none at a port
+     -
+     -
+     - the reference register of the channel budget moved into ``u_iso``; both it and the port registers shift more
+   * - RR-3
+     - ring bench
+     - 672cba7's ring, then b1afcae
+     - bench of xpic_ring_serial, clk_run_n falling 0.1 ns before and after an edge
+     -
+     -
+     -
+     -
+     - 4 errors before the mend (refused against cancelled, a served read neither completed nor cancelled), 16 of 16 cases after
+   * - RR-4
+     - xpic_top RTL
+     - 672cba7, then b1afcae
+     - make reset-crossings
+     -
+     -
+     -
+     -
+     - rst_n into issued, reading, hold, overrun and sr before; after, every group ends at a flop with no reset, each judged
+   * - X-12
+     - xpic_top
+     - b1afcae and the flow tries, scratch s19
+     - top layouts, clock-tree script of cc8f1ed
+     - kept: +0.084; -0.563 early and late
+     - kept: +0.098; -0.012 / -0.078 early and late
+     - 0
+     - 0
+     - eleven tries; kept the unchanged flow with hold repaired at the channel and scan inputs in the ECO rounds; 5 nets over the glitch limit
+   * - M-8
+     - both
+     - 44c3f0e, clean clone
+     - make signoff
+     - partition +0.086 / 0; top +0.085 / 0
+     - +0.105; +0.098
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; flat, power at full scale (575.0 mW), dft pass; clock-trees failed (pending)
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
 F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4, I-6 to I-8), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3, M-4, H-4, V-2, M-5, H-5, V-3, M-6, H-6, V-4),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
 (E-1), signoff_top.rst (W-3, W-6, W-8, W-9, W-10), outline.rst (O-1 to O-7,
-T-O1 to T-O10), clock_entry.rst (X-1 to X-10, Y-1), decap.rst (I-5), antenna.rst (A-1 to A-3), spares.rst (SP-1 to SP-6), eco_rehearsal.rst (E-2 to E-5,
-W-11 to W-13), rc_calibration.rst (K-1, K-2), clock_input_margin.rst (U-1 to U-3), ring_reset.rst (RR-1, RR-2, M-7, H-7, V-5). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
+T-O1 to T-O10), clock_entry.rst (X-1 to X-12, Y-1), decap.rst (I-5), antenna.rst (A-1 to A-3), spares.rst (SP-1 to SP-6), eco_rehearsal.rst (E-2 to E-5,
+W-11 to W-13), rc_calibration.rst (K-1, K-2), clock_input_margin.rst (U-1 to U-3), ring_reset.rst (RR-1 to RR-4, M-7, H-7, V-5, M-8). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
 arm xpic_top_routed_arm.png and its clock entry xpic_top_clock_entry.png,
-of the top laid out again with the mended ring (M-7), and the routed
-partition xpic_beam_routed.png, of release 1.3 (M-6, the same layout in M-7), and
+of the top laid out again with the ring decided at edges (M-8), and the routed
+partition xpic_beam_routed.png, of release 1.3 (M-6, the same layout in M-8), and
 spare_map.py draws the spare maps xpic_beam_spares.png and xpic_top_spares.png.
 signoff.csv holds the figures of the last recorded whole run of each level,
 which the sign-off's record check compares against.

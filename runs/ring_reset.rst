@@ -205,3 +205,185 @@ wrote it.
 
 The design is still not signed off, since the clock-tree item is pending
 (X-10). This state was not named a release.
+
+Second fault: ``rst_n`` between ``ring_clk`` edges
+---------------------------------------------------
+
+The mend of commit 075f81a took a command on ``ready = rst_n & request_rst_n
+& clk_running``, where ``request_rst_n`` came from a reset synchronizer that
+``rst_n`` clears at once, at any time against ``ring_clk``. It reached the D
+inputs of ``issued``, ``reading``, ``hold`` and ``overrun`` and the enable of
+the held word's clock gate, none of which ``rst_n`` resets. With ``rst_n``
+falling just before the edge of a command, some of them could see the
+command taken and others refused, and a read could end with neither
+``overrun`` nor ``cancelled`` set, or leave ``reading`` set so that a later
+write shifted in read data. ``busy`` and the end of a read (``take_data``)
+also read the request flop itself, which ``rst_n`` clears at once. A read
+that the ``clk`` side had served, with ``rst_n`` falling just before the
+edge at which the ring saw the acknowledge, ended with neither its data nor
+``cancelled``, even in a zero-delay simulation.
+
+The fix (commit b1afcae) decides every command and its outcome from signals
+that change only at ``ring_clk`` edges. ``ready`` is the ring's own
+synchronized reset and the ``clk`` domain seen running. The request flop is
+reset by the ring's synchronized reset and ``clk_run_n`` together, so it is
+released before ``ready`` can rise and still falls at once on either reset,
+and ``u_request_rst_sync`` is gone. ``busy`` and ``take_data`` follow
+``issued``, which is set and cleared with the request at edges. A command
+taken in the two edges after ``rst_n`` falls is cancelled when the ring sees
+the ``clk`` domain in reset. On the ``clk`` side the read data's clock gate
+took its enable from ``request_seen & ~ack``, both reset by ``rst_n``, so
+``ack`` falling first could open it once while ``rst_n`` asserted. The
+strobe now uses ``served``, which follows ``ack`` but is set in reset, so
+neither term can rise. Commands are still taken from the fourth
+``ring_clk`` edge after ``ring_rst_n`` rises and from the sixth after
+``rst_n`` rises, whichever way each synchronizer resolves.
+
+RR-3: the ring's side alone, the reset falling either side of an edge
+---------------------------------------------------------------------
+
+``make ring-bench`` (commit 46523dc) now also gives an update, a read and a
+served read twice each, with ``clk_run_n`` falling 0.1 ns before and 0.1 ns
+after the deciding edge, and the two runs must end alike and legally. On
+the ring of commit 672cba7, with its request reset tied to ``rst_n &
+clk_run_n`` as the top drove it, the ten release cases pass and the new
+cases fail:
+
+::
+
+   update, clk_run_n falls before E: refused, status 0010, clk side took no word
+   update, clk_run_n falls after E: cancelled, status 1000, clk side took no word
+   served read, clk_run_n falls before E: illegal, status 0000, clk side took word 00213579bdf, sr[31:0] 13579bdf
+   served read, clk_run_n falls after E: completed, status 0000, clk side took word 00213579bdf, sr[31:0] a5c30f69
+   BENCH FAIL 4 errors
+
+On the mended ring all sixteen cases pass in both simulators: the update
+and the read are cancelled either way round (status 1000), and the served
+read completes with its data either way round.
+
+RR-4: reset crossings of the whole top
+--------------------------------------
+
+``make reset-crossings`` (commit f185d62) lists every flop, memory or macro
+input of the elaborated top whose data, enable or clock gate reaches a flop
+that ``rst_n`` or ``ring_rst_n`` clears while its own reset does not. On the
+RTL of commit 672cba7 it shows the fault above, among 418 folded groups:
+
+::
+
+   rst_n  u_ring.u_request_rst_sync.release_q  u_ring.u_serial.issued    1  1
+   rst_n  u_ring.u_serial.request              u_ring.u_serial.reading   1  1
+   rst_n  u_ring.u_serial.request              u_ring.u_serial.shift_reg 1 40
+   rst_n  u_ring.u_regs.ack                    u_ring.u_regs.read_data   1 32
+
+On the mended RTL none of these remain, and ``served`` replaces ``ack`` as a
+source of ``read_data``. Every one of the 405 groups ends at a flop, memory
+or macro input with no reset at all, so no reset lands on a flop that
+another reset clears. We judged each group from the RTL (reasoned, not
+simulated):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - destinations
+     - why the reset leaves no lasting effect
+   * - ``u_ring.u_serial.held`` (``ring_rst_n``)
+     - The gate's enable is cut by ``ready`` at once. Where ``busy`` falls
+       first, the word can still load at the edge at which ``ring_rst_n``
+       asserts, but the ``clk`` side reads it within four ``clk`` cycles of
+       the request's rise, before that edge (the held word's crossing
+       reason).
+   * - ``u_ring.u_regs.read_data`` (``rst_n``)
+     - Both terms of the strobe fall in reset, so the gate cannot open.
+   * - ``u_align`` release and slot registers, the partitions' input
+       registers, ``u_iso`` data registers
+     - Taken only under a valid flag that the reset clears.
+   * - SRAM pins and bypass registers of the partitions and ``u_iso``
+     - Every reset initializes all 256 words of each SRAM before the block
+       reports ready.
+   * - ``u_upd``, ``u_err``, ``u_fir`` data and the collars' address and
+       data registers
+     - Written back or compared only under a write enable, stage update or
+       BIST enable that the reset clears.
+
+The listing follows only one stage from a reset, sees no latches, macros'
+insides or timing, and leaves scan paths out (``test_mode`` 0). The race
+at the held word's gate is reasoned, not timed.
+
+M-8: make signoff with the ring decided at edges
+-------------------------------------------------
+
+A clean clone of commit 44c3f0e, ``make signoff THREADS=10
+SIGNOFF_FLAGS=--record`` alone (95 minutes, with CI of the next commit
+running beside it for the last 11). Both levels were synthesized and laid
+out from the checkout; the partition came out byte for byte as in release
+1.3, and the top equal to the layout kept in X-12 and to the committed
+manifest (``rebuilt`` is judged at a release).
+
+::
+
+   STEP PASS xpic_beam-signoff (1681 s)   SIGNOFF PASS xpic_beam: 30 passed; not applicable: frozen, rebuilt, levels, record
+   STEP PASS xpic_top-signoff (2043 s)    SIGNOFF PASS xpic_top: 32 passed; not applicable: frozen, record
+   STEP PASS flat (240 s)                 setup +0.085 ns, hold +0.098 ns; insertion 1.898 to 2.537 ns
+   STEP PASS clock-entry (33 s)           clk 1%, +4.6 ps; ring_clk 3%, +9.9 ps; ring_rst_n 2%; rst_n 1%
+   STEP FAIL clock-trees (676 s)          partition 26 of 891 nets over 35%, top 5 of 834 (pending, X-12)
+   STEP PASS dft (19 s)                   42 of 42 chains shift (446 to 461 flops); BIST passes on the final netlists
+   STEP PASS power (958 s)                partition R0 0.431%, MY 0.661% (share 0.72%); top 0.420% (share 0.88%);
+                                          current density 50.0% / 46.4%; flat drop 1.770% (budget 2%)
+   STEP PASS final-floorplan-xpic_beam, final-floorplan-xpic_top, final-spares-xpic_beam, final-spares-xpic_top, ci-fourstate
+
+The run wrote its figures to runs/signoff.csv. The top's mutants gave 26 of
+30 and 18 of 20 in control logic, above the bars; the new survivor, the
+ring's reset synchronizer stuck released, is answered in W-14.
+
+.. list-table:: Figures that moved from M-7
+   :header-rows: 1
+
+   * - figure
+     - M-7
+     - M-8
+     - why
+   * - top setup / hold (sign-off)
+     - +0.092 / +0.124 ns
+     - +0.085 / +0.098 ns
+     - the top laid out again from the new netlist; its tree is a new one
+       (757 buffers against 1,154), and the ECO rounds add hold buffers at
+       the channel and scan inputs
+   * - top cells after synthesis, all / logic
+     - 31,022 / 30,655
+     - 30,911 / 30,545
+     - the same; the synthesis is timing-driven
+   * - top wire length
+     - 2.465 m
+     - 2.520 m
+     - the same
+   * - arm's rows, top's cells / with tree and repair
+     - 72.2% / 80.1%
+     - 72.5% / 81.2%
+     - the same
+   * - flat setup / hold
+     - +0.086 / +0.105 ns
+     - +0.085 / +0.098 ns
+     - the top's paths
+   * - insertion delay
+     - 1.794 to 2.525 ns
+     - 1.898 to 2.537 ns
+     - the top's new tree
+   * - power at the peak workload, block / partition
+     - 574.4 / 131.0 mW
+     - 575.0 / 131.0 mW
+     - the same
+   * - top drop, current density at the top, flat drop
+     - 0.409%, 44.8%, 1.776%
+     - 0.420%, 46.4%, 1.770%
+     - the top's new cells on its rails
+   * - clock entry, ``ring_clk`` with the coupling doubled
+     - 1%, +3.4 ps
+     - 3%, +9.9 ps
+     - a partition output routed beside it in the channel's mouth (limit
+       10 ps)
+   * - clock trees at the top: nets over 35%, setup, hold slow / fast
+     - 5, -0.478, -0.264 / -0.134 ns
+     - 5, -0.563, -0.012 / -0.078 ns
+     - X-11 and X-12
