@@ -311,6 +311,20 @@ The listing follows only one stage from a reset, sees no latches, macros'
 insides or timing, and leaves scan paths out (``test_mode`` 0). The race
 at the held word's gate is reasoned, not timed.
 
+The three fault patches on the ring, which only a release plants, follow
+the new RTL (two were rewritten for it). Each was applied to commit 911cce7
+and the top's bench run on it with ``signoff run --only design,bench``:
+
+::
+
+   ring_reset_loads   fail run/test=reset_xfer: BENCH FAIL 719 mismatches
+   ring_toggle        fail run/test=init_bist: BENCH FAIL 1 mismatches
+   ring_run_assumed   fail run/test=reset_both: BENCH FAIL 3 mismatches
+
+On this ring the clk-running flag's old reset also lets the update at the
+third and fourth edges be taken and then cancelled (status 1100), where the
+ring of RR-2 refused it.
+
 M-8: make signoff with the ring decided at edges
 -------------------------------------------------
 
@@ -387,3 +401,57 @@ ring's reset synchronizer stuck released, is answered in W-14.
      - 5, -0.478, -0.264 / -0.134 ns
      - 5, -0.563, -0.012 / -0.078 ns
      - X-11 and X-12
+
+W-14: the top's whole sign-off with the extended bench
+------------------------------------------------------
+
+M-8's top gave 18 of 20 control mutants caught. The new survivor held the
+output of ``u_ring.u_ring_rst_sync`` released, so that ``ring_rst_n``
+reached no flop of the ring, and every run passed on it: the write after a
+ring reset is taken whole when the ring was never reset. Commit 911cce7
+has ``+test=reset_ring`` set ``overrun`` with an update refused while the
+ring is busy before its reset pulse, so the status read after the reset must
+find it cleared (Interface, Resets). With the ring's synchronized reset tied
+high, the run fails:
+
+::
+
+   [57848.7 ns] MISMATCH ring status 0010 after ring_rst_n and one write
+   BENCH FAIL 1 mismatches
+
+The top's whole sign-off was then run again on M-8's build with the bench of
+commit 911cce7 (``make xpic_top-signoff THREADS=8 SIGNOFF_FLAGS=--record``,
+32 minutes, beside CI):
+
+::
+
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed        lines 96.9%, branches 94.7%
+   PASS  mutants      2 of 2 items passed        26 of 30, 19 of 20 in control logic
+   PASS  faults       6 of 6 items passed        10 more are planted only at a release
+   SIGNOFF PASS xpic_top: 32 passed; not applicable: frozen, record
+
+Its recorded figures equal M-8's. The five survivors are those of M-7's
+draw: four in the 30 drawn over all modules (clock-gate test enables twice,
+an align pick on a lane that is not valid, a BIST element before the March
+starts; runs/function.rst, F-2) and, in control logic, the BIST's wait-count
+compare held true, which was not answered here.
+
+H-8: hand-off read-back of the new views
+----------------------------------------
+
+``make handoff-check`` on the build of M-8 after W-14 (the views are those
+of commit 44c3f0e and equal runs/handoff_manifest.txt), 2 minutes.
+
+::
+
+   PASS slow setup: 458 ports compared, worst difference -0.208 ns at scan_in[8]
+   PASS slow hold: 458 ports compared, worst difference +0.176 ns at scan_in[8]
+   PASS fast setup: 458 ports compared, worst difference -0.087 ns at scan_in[8]
+   PASS fast hold: 458 ports compared, worst difference +0.070 ns at scan_in[8]
+   liberty_readback: 24 passed, 0 failed
+   lef_readback: 6 passed, 0 failed
+
+The worst port moved from 0.191 ns (H-7) to 0.208 ns, at a scan input as
+before.

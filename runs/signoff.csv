@@ -28,19 +28,19 @@ xpic_beam_eco,synth_cells,27371
 xpic_beam_eco,timed_endpoints,24835
 xpic_beam_eco,wire_length_um,1.93381e+06
 xpic_top,bench_throughput_msps,1280
-xpic_top,cell_area_um2,622593
+xpic_top,cell_area_um2,630796
 xpic_top,core_area_um2,1.10975e+06
 xpic_top,die_area_um2,6.99791e+06
-xpic_top,excepted_endpoints,1438
+xpic_top,excepted_endpoints,1420
 xpic_top,exceptions,17
-xpic_top,hold_slack_ns,0.12398
+xpic_top,hold_slack_ns,0.09768
 xpic_top,max_delays_ns,6.25
 xpic_top,period_ns,6.25
-xpic_top,power_mw,574.423
-xpic_top,setup_slack_ns,0.091768
-xpic_top,synth_cells,31022
-xpic_top,timed_endpoints,31065
-xpic_top,wire_length_um,2.4651e+06
+xpic_top,power_mw,575
+xpic_top,setup_slack_ns,0.0846
+xpic_top,synth_cells,30911
+xpic_top,timed_endpoints,31055
+xpic_top,wire_length_um,2.5198e+06
 xpic_top_eco,bench_throughput_msps,1280
 xpic_top_eco,cell_area_um2,630907
 xpic_top_eco,core_area_um2,1.10975e+06
