@@ -279,7 +279,7 @@ $(LEVELS:%=%-early): %-early: $(BUILD)/%/1_synth.v
 # each level, the partition first, and every check of the project's own on
 # the final layouts. Every step runs, and it fails where any step fails.
 signoff_steps := $(LEVELS:%=%-signoff) flat clock-entry clock-trees dft power $(LEVELS:%=final-floorplan-%) \
-	$(LEVELS:%=final-spares-%) ci-fourstate
+	$(LEVELS:%=final-spares-%) ci-fourstate kit-decks-selftest kit-decks
 
 signoff:
 	@checks/steps.sh $(signoff_steps)
@@ -392,6 +392,28 @@ power: $(BUILD)/xpic_top/6_final.odb
 	python3 checks/flat_ir.py $(BUILD)/signoff/xpic_top.ir --r0 $(BUILD)/signoff/xpic_beam.r0 \
 	  --my $(BUILD)/signoff/xpic_beam.my
 
+# The kit's main and extra DRC decks on each level's GDS, cut into tiles that
+# run side by side (checks/kit_decks_tiled.py), since sign-off leaves the
+# extra rules out of a release of over 10,000 cells. Markers inside the kit's
+# SRAM cells are printed and not counted, as sign-off takes the kit's macros
+# as black boxes. The self-test runs the check on small layouts that break
+# and keep the kit's rules.
+KIT_DECK_JOBS ?= $(THREADS)
+kit_deck_options = --decks maximal,main --kit-macro RM_IHPSG13_2P_256x32_c2_bm_bist --kit-cells-apart --jobs $(KIT_DECK_JOBS)
+.PHONY: kit-decks kit-decks-selftest $(LEVELS:%=kit-decks-%)
+kit-decks: $(LEVELS:%=kit-decks-%)
+
+kit-decks-xpic_beam: $(BUILD)/xpic_beam/6_final.odb
+	$${PYTHON_EXE:-python3} checks/kit_decks_tiled.py --gds $(BUILD)/xpic_beam/views/xpic_beam.gds \
+	  --out $(BUILD)/kit_decks/xpic_beam --tile 600 $(kit_deck_options)
+
+kit-decks-xpic_top: $(BUILD)/xpic_top/6_final.odb
+	$${PYTHON_EXE:-python3} checks/kit_decks_tiled.py --gds $(BUILD)/xpic_top/6_final.gds \
+	  --out $(BUILD)/kit_decks/xpic_top --tile 700 $(kit_deck_options)
+
+kit-decks-selftest:
+	SCRATCH=$(BUILD)/kit_decks/selftest checks/kit_decks_selftest.sh
+
 # Antenna ratios of the top's merged GDS with a stricter copy of the kit's
 # deck, derived at run time (checks/antenna_strict.py). It takes about 22
 # minutes on one core and is not a step of make signoff or CI.
@@ -413,7 +435,7 @@ partition_chains = $$(sed -n 's/^SCAN [0-9]* chains of //p' $(BUILD)/xpic_beam/3
 ci_steps := ci-lock $(LEVELS:%=ci-function-%) ci-ring-bench ci-fourstate ci-selftest \
 	$(LEVELS:%=ci-flow-%) $(LEVELS:%=ci-early-%) $(LEVELS:%=ci-floorplan-%) \
 	$(LEVELS:%=ci-spares-%) ci-spare-selftest $(LEVELS:%=ci-equiv-%) ci-clock-entry ci-clock-trees \
-	ci-rc-calibration ci-clock-input-margin
+	ci-rc-calibration ci-clock-input-margin ci-kit-decks-selftest
 
 .PHONY: ci ci-lock ci-fourstate ci-selftest ci-spare-selftest
 
@@ -472,6 +494,9 @@ ci-rc-calibration:
 
 ci-clock-input-margin:
 	$(MAKE) --no-print-directory clock-input-margin
+
+ci-kit-decks-selftest:
+	$(MAKE) --no-print-directory kit-decks-selftest
 
 # The tree check may fail only while signoff/pending lists it, and a listed
 # row whose check passes must go.

@@ -2,8 +2,10 @@ include = "signoff/xpic_top.limits.toml"
 design = "designs/xpic_top.json"
 patience = 3                   # 7.3 mm2 of flat layout for the decks and extraction
 
-# The extra rules of the kit's deck run on one core, over an hour at this
-# area. A release leaves them out above 10,000 cells, and so does this run.
+# The kit's extra rules run on one core, over an hour at this area, and a
+# release leaves them out above 10,000 cells, so this run leaves them out
+# too. make kit-decks runs them, with the main rules, on this level's GDS cut
+# into tiles, as a step of make signoff.
 [decks]
 extra_rules = false
 
