@@ -132,6 +132,32 @@ def layout(run):
 
 
 # STRAP MODEL
+GROUP_GAP = 20.0  # um: pieces of one strap stand closer than this, straps hundreds apart
+
+
+def strap_groups(stripes):
+    """Upright pieces of one strap as one strap: (centre, summed width, bottom, top, half span).
+
+    A strap is drawn as pieces side by side with slots between them and bars
+    across them. The pieces' summed width carries the current along the strap;
+    the bars, which add to it only over their own height, are left out.
+    """
+    groups = []
+    for x, width, y0, y1 in sorted(stripes):
+        left, right = x - width / 2, x + width / 2
+        if groups and left - groups[-1]["right"] <= GROUP_GAP:
+            group = groups[-1]
+            group["right"] = max(group["right"], right)
+            group["width"] += width
+            group["bottom"] = min(group["bottom"], y0, y1)
+            group["top"] = max(group["top"], y0, y1)
+        else:
+            groups.append({"left": left, "right": right, "width": width,
+                           "bottom": min(y0, y1), "top": max(y0, y1)})
+    return [((group["left"] + group["right"]) / 2, group["width"], group["bottom"], group["top"],
+             (group["right"] - group["left"]) / 2) for group in groups]
+
+
 def local_point(instance, size, x, y):
     """Partition coordinates of a top point, for the DEF orientations of the placement."""
     _, left, low, orientation = instance
@@ -148,7 +174,7 @@ def landing_drop(strap, partition, instance, size, die, profile, passing, ohms, 
     contract strap below, plus what passes on into the arm. TopMetal1 under the
     strap is taken in parallel over the partition's height.
     """
-    x, width, bottom, top = strap
+    x, width, bottom, top = strap[:4]
     _, left, low, orientation = instance
     height = size[1]
     from_south = low - die[1] <= die[3] - (low + height)
@@ -236,7 +262,7 @@ def main():
                     raise Failure(f"the top's {net} voltage file has no pin {net} of {partition}")
                 chosen = SOURCE_SET[instance[3]]
                 left = instance[1]
-                over = [stripe for stripe in top_stripes[net, "TopMetal2"] if left < stripe[0] < left + size[0]]
+                over = [strap for strap in strap_groups(top_stripes[net, "TopMetal2"]) if left < strap[0] < left + size[0]]
                 if not over:
                     raise Failure(f"no TopMetal2 strap of {net} crosses {partition}")
                 worst_strap = (0.0, None)
@@ -251,8 +277,8 @@ def main():
                         raise Failure(f"the {chosen} run of the partition draws no {net} current at x = {local_x:g}")
                     inner = instance[2] + size[1] if instance[2] - die[1] <= die[3] - (instance[2] + size[1]) else instance[2]
                     passing = sum(current for layer0, x0, y0, layer1, x1, y1, current in top_segments
-                                  if layer0 == layer1 == "TopMetal2" and abs(x0 - strap[0]) <= strap[1] / 2
-                                  and abs(x1 - strap[0]) <= strap[1] / 2 and min(y0, y1) < inner <= max(y0, y1))
+                                  if layer0 == layer1 == "TopMetal2" and abs(x0 - strap[0]) <= strap[4]
+                                  and abs(x1 - strap[0]) <= strap[4] and min(y0, y1) < inner <= max(y0, y1))
                     drop = landing_drop(strap, partition, instance, size, die, profile, passing, ohms, contract_width)
                     worst_strap = max(worst_strap, (drop, strap[0]))
                 top_file = volts - landing[partition] if net != "VSS" else landing[partition]

@@ -846,6 +846,16 @@ away from the true ones.
   east-west on Metal5 and below. The arm's center and the partitions'
   multiplier columns are farthest from the feed, and the straps there are the
   widest.
+- The kit's extra rules ask for a slit in any TopMetal2 wider than 30 um
+  (Slt.c.TM2). Each strap is drawn as three pieces side by side, a quarter,
+  a half and a quarter of its width less two slots of 2.5 um, joined by bars
+  of TopMetal2 10 um high across the full width: at both die edges, as the
+  arm's branch of its rail where that crosses it, and evenly between them,
+  so that no slot is longer than 30 um. No solid square of 30 um remains,
+  and the slots' runs stay under the 50 um beyond which wide TopMetal2 asks
+  for 5 um of space (TM2.bR). The centre piece lies over the partitions'
+  contract strap and the arm's TopMetal1 strap and carries the feed points.
+  The pieces hold 87.5% of a 40 um strap's width and 91.7% of a 60 um one's.
 - In the arm, TopMetal1 straps stand every ninth of the reference pitch
   (38.6 um), alternating rails, so that one of the right rail lies under
   every TopMetal2 strap. Metal5 straps of 2.4 um lie between the rails every

@@ -292,10 +292,29 @@ for {set m -6} {$m <= 83} {incr m} {
 # The two straps next to the channel feed the arm's centre and the partitions'
 # multiplier columns, the points farthest from the north and south edges.
 set strap_widths {40 40 40 40 60 60 40 40 40 40}
+
+# The kit's rules ask for a slit in any TopMetal2 wider than 30 um (Slt.c.TM2).
+# Each strap is therefore drawn as three pieces, a quarter, a half and a
+# quarter of its width less two slots of 2.5 um, and bars of TopMetal2 join
+# the pieces across the slots (SLOTTED STRAPS, below). The grid builder draws
+# the centre piece, which lies over the partitions' TopMetal1 contract strap
+# and the arm's TopMetal1 strap and carries the feed points. The side pieces
+# and the bars are drawn after it, since with the side pieces in its grid the
+# builder stops in its channel repair.
+set slot_width 2.5
+proc strap_pieces {x width} {
+  global slot_width
+  set metal [expr {$width - 2 * $slot_width}]
+  set side [expr {$metal / 4.0}]
+  set centre [expr {$metal / 2.0}]
+  set offset [expr {$centre / 2.0 + $slot_width + $side / 2.0}]
+  return [list [list [expr {$x - $offset}] $side] [list $x $centre] [list [expr {$x + $offset}] $side]]
+}
 foreach strap [contract_top_straps $beam_width] width $strap_widths {
   lassign $strap x net
-  add_pdn_stripe -grid core -layer TopMetal2 -width $width -nets $net \
-    -offset [expr {$x - $core_inset}] -pitch $die_width -number_of_straps 1 -extend_to_boundary
+  lassign [lindex [strap_pieces $x $width] 1] piece_x piece_width
+  add_pdn_stripe -grid core -layer TopMetal2 -width $piece_width -nets $net \
+    -offset [expr {$piece_x - $core_inset}] -pitch $die_width -number_of_straps 1 -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
@@ -410,6 +429,53 @@ foreach {net offset} $branch_y {
   puts [format "BRANCH %s on TopMetal2 at %.2f to %.2f um, %d pieces" $net $y0 $y1 [llength $spans]]
 }
 puts "BRANCH $branch_vias TopVia2 arrays onto the arm's TopMetal1 straps"
+
+# SLOTTED STRAPS
+# The side pieces run the die's full height and are pins of their rail, as
+# the centre piece is. Bars of 10 um across each strap's full width join its
+# three pieces, so that no slot is longer than 30 um and no solid square of
+# 30 um remains: the pieces are at most 27.5 um wide, and a bar or a branch
+# joins them only over its own height. The bars stand at both die edges and are spread evenly between them
+# and the branch of the strap's rail, which joins the pieces as a bar of 20 um.
+# A slot's run of 30 um stays under the 50 um beyond which wide TopMetal2 asks
+# for 5 um of space (TM2.bR).
+set bar_height 10.0
+set slot_length 30.0
+set bars 0
+foreach strap [contract_top_straps $beam_width] width $strap_widths {
+  lassign $strap x net
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  foreach piece [lreplace [strap_pieces $x $width] 1 1] {
+    lassign $piece piece_x piece_width
+    set x0 [ord::microns_to_dbu [expr {$piece_x - $piece_width / 2.0}]]
+    set x1 [ord::microns_to_dbu [expr {$piece_x + $piece_width / 2.0}]]
+    set y1 [ord::microns_to_dbu $die_height]
+    odb::dbSBox_create $swire $top_metal2 $x0 0 $x1 $y1 STRIPE
+    set pin [odb::dbBPin_create [$block findBTerm $net]]
+    odb::dbBox_create $pin $top_metal2 $x0 0 $x1 $y1
+    $pin setPlacementStatus FIRM
+  }
+  set branch_y0 [expr {$arm_bottom + [dict get $branch_y $net]}]
+  set fixed [list [list 0.0 $bar_height] [list $branch_y0 [expr {$branch_y0 + $branch_height}]] \
+    [list [expr {$die_height - $bar_height}] $die_height]]
+  set placed {}
+  for {set i 0} {$i < [llength $fixed] - 1} {incr i} {
+    set from [lindex $fixed $i 1]
+    set to [lindex $fixed [expr {$i + 1}] 0]
+    set free [expr {$to - $from}]
+    set count [expr {$free > $slot_length ? int(ceil(($free - $slot_length) / ($slot_length + $bar_height))) : 0}]
+    set slot [expr {($free - $count * $bar_height) / ($count + 1)}]
+    for {set k 0} {$k < $count} {incr k} {
+      lappend placed [snap [expr {$from + ($k + 1) * $slot + $k * $bar_height}]]
+    }
+  }
+  foreach y [concat [list 0.0 [expr {$die_height - $bar_height}]] $placed] {
+    odb::dbSBox_create $swire $top_metal2 [ord::microns_to_dbu [expr {$x - $width / 2.0}]] [ord::microns_to_dbu $y] \
+      [ord::microns_to_dbu [expr {$x + $width / 2.0}]] [ord::microns_to_dbu [expr {$y + $bar_height}]] STRIPE
+    incr bars
+  }
+}
+puts "SLOTS 20 side pieces and $bars TopMetal2 bars join the ten straps"
 
 # PINS
 # Streams enter on the west edge and leave on the east edge, both within the
