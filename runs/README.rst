@@ -935,15 +935,62 @@ named by their folder under the cache, committed states by their commit.
      -
      -
      - worst port 0.208 ns; 24 and 6 items passed
+   * - KD-1
+     - xpic_top
+     - 4d898b9 and 2889599, TopMetal2 shapes alone
+     - the kit's decks in tiles
+     -
+     -
+     -
+     - 30 / 0
+     - Slt.c.TM2 on all ten solid straps; none on the slotted ones
+   * - KD-2
+     - both
+     - 2889599, build r16
+     - the kit's decks in tiles
+     -
+     -
+     -
+     - 0
+     - no marker in the design's cells; M2.c1 inside the kit's SRAM, set apart
+   * - KD-3
+     - xpic_top
+     - 2889599, build r16
+     - sign-off's drc with the extra rules
+     -
+     -
+     -
+     -
+     - ERROR: the extra rules' run ended by the out-of-memory killer at 25.6 GB after 106 min
+   * - M-9
+     - both
+     - 2889599, clean clone
+     - make signoff
+     - partition +0.086 / 0; top +0.085 / 0
+     - +0.105; +0.098
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; kit decks pass at both levels; flat, power (flat drop 1.836%), dft pass; clock-trees failed (pending)
+   * - H-9
+     - xpic_top
+     - M-9's build
+     - hand-off read-back
+     -
+     -
+     -
+     -
+     - worst port 0.208 ns; 24 and 6 items passed, the top's LEF with 515 pin rectangles
 
 Records: synthesis_placement.rst (S-1, P-1, P-2), function.rst (F-1,
 F-2, F-3, F-4), flat_timing.rst (T-1, T-2, T-3), power.rst (I-1 to I-4, I-6 to I-8), dft.rst (D-1, D-2, D-3), handoff.rst (H-1 to H-3), release.rst (M-1, V-1, M-2, T-O11, M-3, M-4, H-4, V-2, M-5, H-5, V-3, M-6, H-6, V-4),
 routing.rst (R-1, R-2), signoff_beam.rst (W-1, W-2, W-4, W-5, W-7), eco.rst
 (E-1), signoff_top.rst (W-3, W-6, W-8, W-9, W-10), outline.rst (O-1 to O-7,
 T-O1 to T-O10), clock_entry.rst (X-1 to X-12, Y-1), decap.rst (I-5), antenna.rst (A-1 to A-3), spares.rst (SP-1 to SP-6), eco_rehearsal.rst (E-2 to E-5,
-W-11 to W-13), rc_calibration.rst (K-1, K-2), clock_input_margin.rst (U-1 to U-3), ring_reset.rst (RR-1 to RR-4, M-7, H-7, V-5, M-8, W-14, H-8). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
-arm xpic_top_routed_arm.png and its clock entry xpic_top_clock_entry.png,
-of the top laid out again with the ring decided at edges (M-8), and the routed
+W-11 to W-13), rc_calibration.rst (K-1, K-2), clock_input_margin.rst (U-1 to U-3), ring_reset.rst (RR-1 to RR-4, M-7, H-7, V-5, M-8, W-14, H-8), kit_decks.rst (KD-1 to KD-3, M-9, H-9). pictures.tcl draws the routed pictures. The routed top is xpic_top_routed.png, its
+arm xpic_top_routed_arm.png, its clock entry xpic_top_clock_entry.png and
+one TopMetal2 strap where the branches cross it xpic_top_strap.png, of the
+top laid out again with the ring decided at edges and its straps slotted
+(M-9), and the routed
 partition xpic_beam_routed.png, of release 1.3 (M-6, the same layout in M-8), and
 spare_map.py draws the spare maps xpic_beam_spares.png and xpic_top_spares.png.
 signoff.csv holds the figures of the last recorded whole run of each level,

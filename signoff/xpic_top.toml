@@ -2,10 +2,12 @@ include = "signoff/xpic_top.limits.toml"
 design = "designs/xpic_top.json"
 patience = 3                   # 7.3 mm2 of flat layout for the decks and extraction
 
-# The kit's extra rules run on one core, over an hour at this area, and a
-# release leaves them out above 10,000 cells, so this run leaves them out
-# too. make kit-decks runs them, with the main rules, on this level's GDS cut
-# into tiles, as a step of make signoff.
+# The kit's extra rules run on one core at this area; asked for here, they
+# ran 106 minutes and were ended by the out-of-memory killer at 25.6 GB
+# (runs: The kit's decks in tiles, KD-3), and a release leaves them out above
+# 10,000 cells, so this run leaves them out too (signoff/pending,
+# kit_extra_rules). make kit-decks runs them, with the main rules, on this
+# level's GDS cut into tiles, as a step of make signoff.
 [decks]
 extra_rules = false
 
